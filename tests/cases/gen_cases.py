@@ -1,0 +1,198 @@
+import os
+import statistics
+import sys
+
+import numpy
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model.estimator import estimate_stream
+from model.pyramid import build_pyramid, frame_beats
+
+CASES = os.path.dirname(os.path.abspath(__file__))
+SCENE_SIZE = 256
+CROP = 64
+
+
+# scene
+
+def blur(image, passes):
+    result = image.astype(numpy.int64)
+    for step in range(passes):
+        for axis in (0, 1):
+            result = (numpy.roll(result, 2, axis) + 4 * numpy.roll(result, 1, axis) + 6 * result
+                      + 4 * numpy.roll(result, -1, axis) + numpy.roll(result, -2, axis)) // 16
+    return result
+
+
+def scene(seed):
+    generator = numpy.random.default_rng(seed)
+    fine = blur(generator.integers(-2048, 2048, (SCENE_SIZE, SCENE_SIZE)), 1)
+    coarse = blur(generator.integers(-2048, 2048, (SCENE_SIZE, SCENE_SIZE)), 6)
+    texture = fine // 24 + coarse // 3
+
+    rows, columns = numpy.mgrid[0:SCENE_SIZE, 0:SCENE_SIZE]
+    for shape in range(10):
+        top, left = generator.integers(0, SCENE_SIZE - 40, 2)
+        height, width = generator.integers(12, 48, 2)
+        step = int(generator.integers(-60, 61))
+        inside = (rows >= top) & (rows < top + height) & (columns >= left) & (columns < left + width)
+        texture = texture + step * inside
+    for line in range(3):
+        a, b = generator.integers(-3, 4, 2)
+        offset = int(generator.integers(0, 3 * SCENE_SIZE))
+        texture = texture + 30 * ((a * columns + b * rows) % 512 < offset % 512)
+    return numpy.clip(128 + texture, 0, 255)
+
+
+def crop(image, x, y):
+    return [[int(value) for value in row] for row in image[y:y + 128, x:x + 128]]
+
+
+def frame_at(image, pan_x, pan_y):
+    return build_pyramid(crop(image, CROP + pan_x, CROP + pan_y))
+
+
+# case files
+
+def write_case(name, beats, summary):
+    directory = os.path.join(CASES, name)
+    os.makedirs(directory, exist_ok=True)
+    runs = estimate_stream(beats)
+    records = [result.record for run in runs for result in run]
+    with open(os.path.join(directory, "beats.hex"), "w") as handle:
+        for data, tuser, tlast in beats:
+            handle.write("%x%016x\n" % (2 * int(tuser) + int(tlast), data))
+    with open(os.path.join(directory, "records.hex"), "w") as handle:
+        for record in records:
+            handle.write("%08x\n" % record)
+    with open(os.path.join(directory, "counts.hex"), "w") as handle:
+        handle.write("%08x\n%08x\n" % (len(beats), len(records)))
+    with open(os.path.join(directory, "README.txt"), "w") as handle:
+        handle.write(summary.strip() + "\n")
+
+    print("%s: %d beats, %d records" % (name, len(beats), len(records)))
+    for number, run in enumerate(runs):
+        heights = [result.peak.value for result in run]
+        failed = [result.tile.index for result in run if result.failed]
+        print("  estimation %d: peak min %d median %.0f max %d, failed %s"
+              % (number, min(heights), statistics.median(heights), max(heights), failed or "none"))
+    return runs
+
+
+def report_truth(run, pan_x, pan_y):
+    for level in (2, 1, 0):
+        errors = []
+        for result in run:
+            if result.tile.level == level:
+                errors.append(max(abs(result.vx - 16 * pan_x / 2 ** level), abs(result.vy - 16 * pan_y / 2 ** level)))
+        close = sum(1 for error in errors if error <= 4)
+        print("  level %d: true shift (%g, %g) px, worst error %.2f/16 px, %d of %d tiles within 4/16 px"
+              % (level, pan_x / 2 ** level, pan_y / 2 ** level, max(errors), close, len(errors)))
+
+
+# cases
+
+def pan_case(image):
+    reference = frame_at(image, 0, 0)
+    current = frame_at(image, 6, -4)
+    runs = write_case("pan", frame_beats(reference) + frame_beats(current), """
+Two frames of a textured scene, the second panned by (+6, -4) pixels at level 0, (+3, -2) at level 1 and (+1.5, -1) at level 2.
+Every vector should give that shift (vx, vy in 1/16 pixel: 96, -64 at level 0). Peak threshold 2048.
+""")
+    report_truth(runs[0], 6, -4)
+
+
+def straddle_case(image):
+    reference = frame_at(image, 0, 0)
+    current = frame_at(image, 5, 3)
+    runs = write_case("straddle", frame_beats(reference) + frame_beats(current), """
+Two frames panned by (+5, +3) pixels at level 0. The level-2 vector (18, 14) places the reference fetch of tile 1
+(level 1, tile 0) at x = 2, y = 2, so each of its rows spans two words of bank 2. Peak threshold 2048.
+""")
+    report_truth(runs[0], 5, 3)
+    tile = runs[0][1]
+    print("  tile 0 vector (%d, %d), tile 1 reference fetch at x %d, y %d" % (runs[0][0].vx, runs[0][0].vy, tile.fetch_x, tile.fetch_y))
+
+
+def flatten(image, left, top, width, height, value):
+    result = image.copy()
+    result[top:top + height, left:left + width] = value
+    return result
+
+
+def flat_case(image):
+    pan_x, pan_y = 4, 2
+    flat = flatten(image, CROP + pan_x - 8, CROP + pan_y - 8, 80, 80, 100)
+    flat = flatten(flat, CROP + pan_x + 92, CROP + pan_y + 60, 44, 76, 180)
+    reference = frame_at(flat, 0, 0)
+    current = frame_at(flat, pan_x, pan_y)
+    runs = write_case("flat", frame_beats(reference) + frame_beats(current), """
+Two frames panned by (+4, +2) pixels at level 0, with two constant regions that move with the scene (the top-left 64x64
+and the right 32 columns of the lower half at level 0). Tiles 1, 10 to 12, 17 to 19, 24 to 26, 44, 51 and 58 fail the
+peak threshold of 2048 and take twice their parent's vector.
+""")
+    report_truth(runs[0], pan_x, pan_y)
+
+
+def with_patch(image, pan_x, pan_y, patch, patch_x, patch_y):
+    pyramid = frame_at(image, pan_x, pan_y)
+    level0 = [list(row) for row in pyramid[0]]
+    for row in range(patch.shape[0]):
+        for column in range(patch.shape[1]):
+            level0[patch_y + row][patch_x + column] = int(patch[row, column])
+    return build_pyramid(level0)
+
+
+def workload_case(image):
+    patch = scene(2)[100:132, 100:132]
+    positions = [(0, 0), (3, -2), (-2, 2)]
+    patches = [(40, 60), (46, 64), (50, 58)]
+    frames = [with_patch(image, x, y, patch, px, py) for (x, y), (px, py) in zip(positions, patches)]
+    beats = []
+    for frame in frames:
+        beats += frame_beats(frame)
+    runs = write_case("workload", beats, """
+Three frames of a textured scene panned by (+3, -2) and then (-5, +4) pixels at level 0, with a 32x32 patch of other texture
+that moves by (+6, +4) and then (+4, -6) pixels inside the frame. Two estimations (parity 1, then 0), 118 records. Peak threshold 2048.
+""")
+    report_truth(runs[0], 3, -2)
+    report_truth(runs[1], -5, 4)
+
+
+def malformed_case(image):
+    frame_a = frame_beats(frame_at(image, 0, 0))
+    damaged = frame_beats(frame_at(image, 7, 7))
+    frame_c = frame_beats(frame_at(image, -3, 5))
+
+    short_line = damaged[:20 * 16] + damaged[20 * 16:20 * 16 + 14]
+    data, tuser, tlast = short_line[-1]
+    short_line[-1] = (data, tuser, True)
+    short_line += damaged[21 * 16:]
+
+    restarted = list(damaged)
+    data, tuser, tlast = restarted[100 * 16]
+    restarted[100 * 16] = (data, True, tlast)
+
+    stray = [(0x0123456789ABCDEF * (n + 1) & (2 ** 64 - 1), False, n % 4 == 3) for n in range(6)]
+
+    beats = frame_a + short_line + restarted + stray + frame_c
+    write_case("malformed", beats, """
+Good frame A, a frame whose level-0 line 20 ends after 15 beats, a frame with a second start of frame on line 100
+(the restarted frame then fails on line 28), six stray beats without start of frame, and good frame C panned by (-3, +5) from A.
+The only estimation is C against A (parity 1). Good frames 2, line errors 3. Peak threshold 2048.
+""")
+
+
+def main():
+    image = scene(1)
+    workload_case(image)
+    pan_case(image)
+    straddle_case(image)
+    flat_case(image)
+    malformed_case(image)
+
+
+if __name__ == "__main__":
+    main()
