@@ -1,0 +1,37 @@
+#!/bin/sh
+# usage: tests/unit/column_slice/run.sh [seed ...], from the repository root
+# ICG_MODEL names a behavioural model of ICGx1_ASAP7_75t_L, because the kit's
+# cell model relies on specify-block delays that Verilator ignores.
+build=build/rtl-bus/unit/column_slice
+icg_model=${ICG_MODEL:-build/rtl-bus/ICGx1_ASAP7_75t_L.v}
+sources="rtl/reset_sync.sv rtl/clock_gate.sv rtl/column_slice.sv rtl/control_regs.sv $icg_model"
+bench=tests/unit/column_slice/column_slice_tb.sv
+seeds=${*:-"1 2"}
+status=0
+
+if [ ! -f "$icg_model" ]; then
+  echo "column_slice: FAIL, no clock-gate model at $icg_model"
+  exit 1
+fi
+
+mkdir -p $build
+if ! verilator --binary --timing -j 2 -Wno-fatal --top-module column_slice_tb \
+    --Mdir $build/verilator -o column_slice_tb $sources $bench > $build/build.log 2>&1; then
+  echo "column_slice: FAIL, see $build/build.log"
+  exit 1
+fi
+
+for seed in $seeds; do
+  log=$build/seed$seed.log
+  $build/verilator/column_slice_tb +seed=$seed > $log 2>&1
+  result=$?
+  if [ $result -eq 0 ] && grep -qx PASS $log; then
+    echo "column_slice seed $seed: $(grep 'reads,' $log)"
+    echo "column_slice seed $seed: PASS"
+  else
+    grep -E "FAIL|Error|error" $log | head -30
+    echo "column_slice seed $seed: FAIL, see $log"
+    status=1
+  fi
+done
+exit $status
