@@ -238,8 +238,10 @@ low for at least one cycle each. Each rising edge is counted in
 later.
 
 ``north_axil_reset_n`` passes the column-bus reset north, and each instance of
-the column resets its column bus three edges after its southern neighbour. Its
-timing is given under resets.
+the column resets its column bus four edges after its southern neighbour. Its
+timing is given under resets. The strap and frame-sync registers have no reset,
+because they only repeat static or level inputs, so ``north_strap`` and
+``north_frame_sync`` keep following their inputs through a reset.
 
 
 Registers
@@ -445,10 +447,10 @@ port or register                   outcome
 ``north_axil_arvalid``,
 ``north_axil_bready``,
 ``north_axil_rready``
-``north_axil_reset_n``             Low from the cycle after A2, high from the cycle after B2.
-``north_frame_sync``               0 from A3, follows ``south_frame_sync`` again from B3.
-``north_strap``                    0 from A3, the instance number plus one from B4.
-instance number                    0 from A3, the registered ``south_strap`` from B3.
+``north_axil_reset_n``             Low from the cycle after A3, high from the cycle after B3.
+``north_frame_sync``               Unaffected. Repeats ``south_frame_sync`` one edge later.
+``north_strap``                    Unaffected. The instance number plus one.
+instance number                    Unaffected. The registered ``south_strap``.
 ``CONTROL``, ``PEAK_THRESHOLD``    Reset values from A3.
 ``FRAME_SYNC_COUNT``               0 from A3.
 pyramid stream, vector stream      Unaffected. A running estimation keeps its shadowed settings,
