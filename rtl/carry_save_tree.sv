@@ -34,8 +34,8 @@ module carry_save_tree #(
 
   localparam int LEVELS = level_count();
 
-  // level 0 holds the inputs; each later level adds the previous level's
-  // rows in groups of three into a sum row and a carry row
+  // level 0 holds the inputs, and each later level adds the previous
+  // level's rows in groups of three into a sum row and a carry row
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_at(level);
 

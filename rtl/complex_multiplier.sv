@@ -11,8 +11,8 @@ module complex_multiplier #(
   output logic [LANES-1:0][15:0] out_im
 );
 
-  // products and the half-unit rounding constant fit 33 bits, because no
-  // twiddle is larger than 2^15 in magnitude
+  // the sum of products and the rounding half fit 33 bits, because every
+  // twiddle, unity included, has a magnitude of at most 2^15
   localparam int WIDTH = 33;
   localparam logic [WIDTH-1:0] HALF = WIDTH'(1) << 15;
 
@@ -65,7 +65,9 @@ module complex_multiplier #(
   // as a single top digit of two
   always_ff @(posedge clk) begin
     if (unity) begin
-      real_digits_q <= '{one: 8'h00, two: 8'h80, negative: 8'h00};
+      real_digits_q.one <= 8'h00;
+      real_digits_q.two <= 8'h80;
+      real_digits_q.negative <= 8'h00;
       imaginary_digits_q <= '0;
     end else begin
       real_digits_q <= real_digits;
@@ -82,18 +84,12 @@ module complex_multiplier #(
     logic [8:0][WIDTH-1:0]      im_by_real;
     logic [18:0][WIDTH-1:0]     real_rows;
     logic [18:0][WIDTH-1:0]     imaginary_rows;
-    logic [3:0][WIDTH-1:0]      real_partial;
-    logic [3:0][WIDTH-1:0]      imaginary_partial;
-    logic [3:0][WIDTH-1:0]      real_partial_q;
-    logic [3:0][WIDTH-1:0]      imaginary_partial_q;
     logic [1:0][WIDTH-1:0]      real_pair;
     logic [1:0][WIDTH-1:0]      imaginary_pair;
+    logic [1:0][WIDTH-1:0]      real_pair_q;
+    logic [1:0][WIDTH-1:0]      imaginary_pair_q;
     logic [WIDTH-1:0]           real_total;
     logic [WIDTH-1:0]           imaginary_total;
-    logic [16:0]                real_high_q;
-    logic [16:0]                imaginary_high_q;
-    logic                       real_tie_q;
-    logic                       imaginary_tie_q;
     logic [16:0]                real_rounded;
     logic [16:0]                imaginary_rounded;
 
@@ -103,7 +99,7 @@ module complex_multiplier #(
       im_q <= in_im[lane];
     end
 
-    // stage 2: partial products down to four rows per component
+    // stage 2: partial products down to a carry-save pair per component
     booth_rows #(
       .MULTIPLICAND_WIDTH (17),
       .DIGITS             (8),
@@ -159,58 +155,33 @@ module complex_multiplier #(
     carry_save_tree #(
       .WIDTH   (WIDTH),
       .INPUTS  (19),
-      .OUTPUTS (4)
+      .OUTPUTS (2)
     ) u_real_tree (
       .rows    (real_rows),
-      .reduced (real_partial)
-    );
-
-    carry_save_tree #(
-      .WIDTH   (WIDTH),
-      .INPUTS  (19),
-      .OUTPUTS (4)
-    ) u_imaginary_tree (
-      .rows    (imaginary_rows),
-      .reduced (imaginary_partial)
-    );
-
-    always_ff @(posedge clk) begin
-      real_partial_q <= real_partial;
-      imaginary_partial_q <= imaginary_partial;
-    end
-
-    // stage 3: final add; a tie leaves the low sixteen bits zero
-    carry_save_tree #(
-      .WIDTH   (WIDTH),
-      .INPUTS  (4),
-      .OUTPUTS (2)
-    ) u_real_final (
-      .rows    (real_partial_q),
       .reduced (real_pair)
     );
 
     carry_save_tree #(
       .WIDTH   (WIDTH),
-      .INPUTS  (4),
+      .INPUTS  (19),
       .OUTPUTS (2)
-    ) u_imaginary_final (
-      .rows    (imaginary_partial_q),
+    ) u_imaginary_tree (
+      .rows    (imaginary_rows),
       .reduced (imaginary_pair)
     );
 
-    assign real_total = real_pair[0] + real_pair[1];
-    assign imaginary_total = imaginary_pair[0] + imaginary_pair[1];
-
     always_ff @(posedge clk) begin
-      real_high_q <= real_total[32:16];
-      imaginary_high_q <= imaginary_total[32:16];
-      real_tie_q <= low_bits_zero(real_pair[0], real_pair[1]);
-      imaginary_tie_q <= low_bits_zero(imaginary_pair[0], imaginary_pair[1]);
+      real_pair_q <= real_pair;
+      imaginary_pair_q <= imaginary_pair;
     end
 
-    // stage 4: round to even and saturate
-    assign real_rounded = {real_high_q[16:1], real_high_q[0] & !real_tie_q};
-    assign imaginary_rounded = {imaginary_high_q[16:1], imaginary_high_q[0] & !imaginary_tie_q};
+    // stage 3: final add, round to even and saturate
+    // A tie leaves the low sixteen bits of the sum zero.
+    assign real_total = real_pair_q[0] + real_pair_q[1];
+    assign imaginary_total = imaginary_pair_q[0] + imaginary_pair_q[1];
+    assign real_rounded = {real_total[32:17], real_total[16] & !low_bits_zero(real_pair_q[0], real_pair_q[1])};
+    assign imaginary_rounded = {imaginary_total[32:17],
+                                imaginary_total[16] & !low_bits_zero(imaginary_pair_q[0], imaginary_pair_q[1])};
 
     always_ff @(posedge clk) begin
       out_re[lane] <= saturate(real_rounded);

@@ -139,10 +139,21 @@ module corner_turn #(
     .gated_clk   (pack_clock)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_pack
+  // with two lanes, slot bit 1 selects the lane and bit 0 the position
+  for (genvar slot = 0; slot < 4; slot++) begin : g_pack
+    localparam int LANE = LANES == 1 ? 0 : slot / 2;
+
+    logic slot_write;
+
+    if (LANES == 1) begin : g_single
+      assign slot_write = write_valid && write_pos[1:0] == 2'(slot);
+    end else begin : g_pair
+      assign slot_write = write_valid && write_pos[0] == 1'(slot % 2);
+    end
+
     always_ff @(posedge pack_clock) begin
-      if (write_valid) begin
-        pack_word[32 * write_slot(lane, write_pos) +: 32] <= {write_im[lane], write_re[lane]};
+      if (slot_write) begin
+        pack_word[32 * slot +: 32] <= {write_im[LANE], write_re[LANE]};
       end
     end
   end

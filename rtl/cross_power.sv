@@ -18,7 +18,7 @@ module cross_power #(
 
   localparam int LATENCY = 19;
 
-  // the root table's seven stages, between the scale exponent and the scaling
+  // stages of rsqrt_table, between the scale exponent and the scaling
   localparam int ROOT_LATENCY = 7;
 
   typedef struct packed {
@@ -100,15 +100,15 @@ module cross_power #(
     current_im_digits_q <= current_im_digits;
   end
 
-  // stage 2: pr = Rr Cr + Ri Ci and pi = Ri Cr - Rr Ci, four rows each
-  logic [8:0][32:0]  re_by_re;
-  logic [8:0][32:0]  im_by_im;
-  logic [8:0][32:0]  im_by_re;
-  logic [8:0][32:0]  re_by_im;
-  logic [3:0][32:0]  real_partial;
-  logic [3:0][32:0]  imaginary_partial;
-  logic [3:0][32:0]  real_partial_q;
-  logic [3:0][32:0]  imaginary_partial_q;
+  // stage 2: pr = Rr Cr + Ri Ci and pi = Ri Cr - Rr Ci in carry-save form
+  logic [8:0][32:0] re_by_re;
+  logic [8:0][32:0] im_by_im;
+  logic [8:0][32:0] im_by_re;
+  logic [8:0][32:0] re_by_im;
+  logic [1:0][32:0] real_pair;
+  logic [1:0][32:0] imaginary_pair;
+  logic [1:0][32:0] real_pair_q;
+  logic [1:0][32:0] imaginary_pair_q;
 
   booth_rows #(
     .MULTIPLICAND_WIDTH (16),
@@ -162,56 +162,36 @@ module cross_power #(
   carry_save_tree #(
     .WIDTH   (33),
     .INPUTS  (18),
-    .OUTPUTS (4)
+    .OUTPUTS (2)
   ) u_real_tree (
     .rows    ({im_by_im, re_by_re}),
-    .reduced (real_partial)
-  );
-
-  carry_save_tree #(
-    .WIDTH   (33),
-    .INPUTS  (18),
-    .OUTPUTS (4)
-  ) u_imaginary_tree (
-    .rows    ({re_by_im, im_by_re}),
-    .reduced (imaginary_partial)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    real_partial_q <= real_partial;
-    imaginary_partial_q <= imaginary_partial;
-  end
-
-  // stage 3: exact products
-  logic [1:0][32:0] real_pair;
-  logic [1:0][32:0] imaginary_pair;
-  logic [32:0]      product_re_q;
-  logic [32:0]      product_im_q;
-
-  carry_save_tree #(
-    .WIDTH   (33),
-    .INPUTS  (4),
-    .OUTPUTS (2)
-  ) u_real_final (
-    .rows    (real_partial_q),
     .reduced (real_pair)
   );
 
   carry_save_tree #(
     .WIDTH   (33),
-    .INPUTS  (4),
+    .INPUTS  (18),
     .OUTPUTS (2)
-  ) u_imaginary_final (
-    .rows    (imaginary_partial_q),
+  ) u_imaginary_tree (
+    .rows    ({re_by_im, im_by_re}),
     .reduced (imaginary_pair)
   );
 
   always_ff @(posedge gated_clk) begin
-    product_re_q <= real_pair[0] + real_pair[1];
-    product_im_q <= imaginary_pair[0] + imaginary_pair[1];
+    real_pair_q <= real_pair;
+    imaginary_pair_q <= imaginary_pair;
   end
 
-  // stage 4: magnitudes; the larger one's leading one is that of their OR
+  // stage 3: exact products
+  logic [32:0] product_re_q;
+  logic [32:0] product_im_q;
+
+  always_ff @(posedge gated_clk) begin
+    product_re_q <= real_pair_q[0] + real_pair_q[1];
+    product_im_q <= imaginary_pair_q[0] + imaginary_pair_q[1];
+  end
+
+  // stage 4: magnitudes, whose OR has the leading one of the larger
   logic [32:0] magnitude_re;
   logic [32:0] magnitude_im;
   logic [31:0] magnitudes_q;
@@ -246,9 +226,10 @@ module cross_power #(
     product_im_5_q <= product_im_4_q;
   end
 
-  // stage 6: the largest magnitude now lies in [2^31, 2^32), so bits 32:17
-  // hold the value in [2^14, 2^15) and the bits below round it; for a
-  // shift of 17 or more they are zero and the result is exact
+  // stage 6: normalized value and rounding bits
+  // The larger magnitude now lies in [2^31, 2^32), so bits 32:17 hold a
+  // value in [2^14, 2^15) and the bits below decide the rounding. A shift
+  // of 17 or more leaves them zero, which gives the exact left shift.
   logic [32:0] normal_re;
   logic [32:0] normal_im;
   logic [15:0] quotient_re_q;
@@ -308,11 +289,11 @@ module cross_power #(
     scaled_im_digits_q <= scaled_im_digits;
   end
 
-  // stage 8: m2 = xr^2 + xi^2, four rows
+  // stage 8: m2 = xr^2 + xi^2 in carry-save form
   logic [8:0][31:0] re_squared;
   logic [8:0][31:0] im_squared;
-  logic [3:0][31:0] square_partial;
-  logic [3:0][31:0] square_partial_q;
+  logic [1:0][31:0] square_pair;
+  logic [1:0][31:0] square_pair_q;
 
   booth_rows #(
     .MULTIPLICAND_WIDTH (16),
@@ -341,31 +322,21 @@ module cross_power #(
   carry_save_tree #(
     .WIDTH   (32),
     .INPUTS  (18),
-    .OUTPUTS (4)
+    .OUTPUTS (2)
   ) u_square_tree (
     .rows    ({im_squared, re_squared}),
-    .reduced (square_partial)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    square_partial_q <= square_partial;
-  end
-
-  // stage 9: m2, in [2^28, 2^31] unless both products are zero
-  logic [1:0][31:0] square_pair;
-  logic [31:0]      square_q;
-
-  carry_save_tree #(
-    .WIDTH   (32),
-    .INPUTS  (4),
-    .OUTPUTS (2)
-  ) u_square_final (
-    .rows    (square_partial_q),
     .reduced (square_pair)
   );
 
   always_ff @(posedge gated_clk) begin
-    square_q <= square_pair[0] + square_pair[1];
+    square_pair_q <= square_pair;
+  end
+
+  // stage 9: m2, in [2^28, 2^31] unless both products are zero
+  logic [31:0] square_q;
+
+  always_ff @(posedge gated_clk) begin
+    square_q <= square_pair_q[0] + square_pair_q[1];
   end
 
   // stage 10: e = 15 when m2 >= 2^30, Uq = RNE(m2 / 2^(2e - 15))
@@ -485,8 +456,8 @@ module cross_power #(
     exponent_final_q <= exponent_high_q[ROOT_LATENCY];
   end
 
-  // stage 19: RNE by 2^13 or 2^14; the result stays near 2^14 in
-  // magnitude, so it needs no saturation
+  // stage 19: RNE by 2^13 or 2^14
+  // The result stays near 2^14 in magnitude, so it is not saturated.
   logic [29:0] half;
   logic [1:0][29:0] re_rounding;
   logic [1:0][29:0] im_rounding;

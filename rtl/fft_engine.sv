@@ -22,7 +22,7 @@ module fft_engine #(
   localparam int STAGES = 5;
 
   // input register, then each stage's delay and twiddle arithmetic
-  localparam int LATENCY = 1 + (16 + 4) + (8 + 4) + (4 + 4) + (2 + 4) + (1 + 2);
+  localparam int LATENCY = 1 + (16 + 3) + (8 + 3) + (4 + 4) + (2 + 4) + (1 + 2);
 
   logic       gated_clk;
   logic [5:0] drain_q;
@@ -49,7 +49,7 @@ module fft_engine #(
     end
   end
 
-  // input register; direction and tag are taken with the row's first sample
+  // input register, with direction and tag taken from the row's first sample
   logic                   start_q;
   logic                   inverse_q;
   logic [TAG_WIDTH-1:0]   tag_q;
@@ -71,16 +71,14 @@ module fft_engine #(
 
   // five radix-2 stages
   logic                   stage_start [STAGES + 1];
-  logic                   stage_valid [STAGES + 1];
-  logic [4:0]             stage_position [STAGES + 1];
+  logic                   stage_valid [1:STAGES];
+  logic [4:0]             stage_position [1:STAGES];
   logic                   stage_inverse [STAGES + 1];
   logic [TAG_WIDTH-1:0]   stage_tag [STAGES + 1];
   logic [LANES-1:0][15:0] stage_re [STAGES + 1];
   logic [LANES-1:0][15:0] stage_im [STAGES + 1];
 
   assign stage_start[0] = start_q;
-  assign stage_valid[0] = 1'b0;
-  assign stage_position[0] = 5'd0;
   assign stage_inverse[0] = inverse_q;
   assign stage_tag[0] = tag_q;
   assign stage_re[0] = re_q;

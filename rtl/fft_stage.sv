@@ -20,30 +20,28 @@ module fft_stage #(
 );
 
   localparam int SPAN_BITS = $clog2(SPAN);
-  localparam int LATENCY = SPAN > 1 ? 4 : 2;
-
-  typedef struct packed {
-    logic       start;
-    logic       valid;
-    logic [4:0] position;
-  } control_t;
+  localparam int LATENCY = SPAN >= 8 ? 3 : SPAN > 1 ? 4 : 2;
 
   logic [4:0]           count_q;
   logic [4:0]           position;
   logic                 active_q;
   logic                 active;
   logic                 butterfly;
-  logic                 output_start;
-  logic [4:0]           output_position;
-  logic                 output_valid_q;
-  logic                 output_valid;
-  logic                 output_inverse_q;
-  logic [TAG_WIDTH-1:0] output_tag_q;
-  control_t             control_q [LATENCY];
+  logic                 leaving_start;
+  logic [4:0]           leaving_position;
+  logic                 leaving_valid_q;
+  logic                 leaving_valid;
+  logic                 leaving_inverse_q;
+  logic [TAG_WIDTH-1:0] leaving_tag_q;
+  logic [LATENCY-1:0]   start_q;
+  logic [LATENCY-1:0]   valid_q;
+  logic [4:0]           position_q [LATENCY];
   logic                 out_inverse_q;
   logic [TAG_WIDTH-1:0] out_tag_q;
 
   // input position, counting on past the row while the delay line drains
+  // The count restarts on in_start, so a row must start exactly 32 cycles
+  // after the previous one, or late enough for the previous one to drain.
   assign position = in_start ? 5'd0 : count_q;
   assign active = in_start | active_q;
 
@@ -58,43 +56,44 @@ module fft_stage #(
   // the second half of each block meets the first half leaving the delay line
   assign butterfly = active & position[SPAN_BITS];
 
-  // output position, SPAN samples behind the input
-  assign output_start = active && position == 5'(SPAN);
-  assign output_position = position - 5'(SPAN);
-  assign output_valid = output_start | output_valid_q;
+  // position of the sample leaving for the twiddle, SPAN behind the input,
+  // with its row's direction and tag
+  assign leaving_start = active && position == 5'(SPAN);
+  assign leaving_position = position - 5'(SPAN);
+  assign leaving_valid = leaving_start | leaving_valid_q;
 
   always_ff @(posedge clk) begin
-    output_valid_q <= output_valid && output_position != 5'd31;
-    if (output_start) begin
-      output_inverse_q <= in_inverse;
-      output_tag_q <= in_tag;
+    leaving_valid_q <= leaving_valid && leaving_position != 5'd31;
+    if (leaving_start) begin
+      leaving_inverse_q <= in_inverse;
+      leaving_tag_q <= in_tag;
     end
     if (rst) begin
-      output_valid_q <= 1'b0;
+      leaving_valid_q <= 1'b0;
     end
   end
 
   // control pipeline alongside the twiddle arithmetic
   always_ff @(posedge clk) begin
-    control_q[0] <= '{start: output_start, valid: output_valid, position: output_position};
+    start_q <= {start_q[LATENCY-2:0], leaving_start};
+    valid_q <= {valid_q[LATENCY-2:0], leaving_valid};
+    position_q[0] <= leaving_position;
     for (int stage = 1; stage < LATENCY; stage++) begin
-      control_q[stage] <= control_q[stage - 1];
+      position_q[stage] <= position_q[stage - 1];
     end
-    if (control_q[LATENCY - 2].start) begin
-      out_inverse_q <= output_inverse_q;
-      out_tag_q <= output_tag_q;
+    if (start_q[LATENCY - 2]) begin
+      out_inverse_q <= leaving_inverse_q;
+      out_tag_q <= leaving_tag_q;
     end
     if (rst) begin
-      for (int stage = 0; stage < LATENCY; stage++) begin
-        control_q[stage].start <= 1'b0;
-        control_q[stage].valid <= 1'b0;
-      end
+      start_q <= '0;
+      valid_q <= '0;
     end
   end
 
-  assign out_start = control_q[LATENCY - 1].start;
-  assign out_valid = control_q[LATENCY - 1].valid;
-  assign out_position = control_q[LATENCY - 1].position;
+  assign out_start = start_q[LATENCY - 1];
+  assign out_valid = valid_q[LATENCY - 1];
+  assign out_position = position_q[LATENCY - 1];
   assign out_inverse = out_inverse_q;
   assign out_tag = out_tag_q;
 
@@ -144,18 +143,19 @@ module fft_stage #(
     end
   end
 
-  // twiddle factor, or plain halving where every exponent is zero
-  if (SPAN > 1) begin : g_twiddle
+  // twiddle factor
+  // Stages 3 and 4 use only multiples of 45 degrees, and stage 5 only halves.
+  if (SPAN >= 8) begin : g_twiddle
     logic [3:0]  exponent;
     logic        unity;
     logic [15:0] twiddle_re;
     logic [15:0] twiddle_im;
 
-    assign exponent = 4'(output_position & 5'(SPAN - 1)) << (4 - SPAN_BITS);
+    assign exponent = 4'(leaving_position & 5'(SPAN - 1)) << (4 - SPAN_BITS);
     assign unity = butterfly || exponent == 4'd0;
 
     twiddle_rom u_twiddle_rom (
-      .inverse    (output_inverse_q),
+      .inverse    (leaving_inverse_q),
       .exponent   (exponent),
       .twiddle_re (twiddle_re),
       .twiddle_im (twiddle_im)
@@ -173,6 +173,25 @@ module fft_stage #(
       .out_re     (out_re),
       .out_im     (out_im)
     );
+  end else if (SPAN > 1) begin : g_octant
+    logic [1:0] octant;
+    logic       unity;
+
+    assign octant = 2'(leaving_position & 5'(SPAN - 1)) << (2 - SPAN_BITS);
+    assign unity = butterfly || octant == 2'd0;
+
+    octant_multiplier #(
+      .LANES (LANES)
+    ) u_multiplier (
+      .clk     (clk),
+      .unity   (unity),
+      .inverse (leaving_inverse_q),
+      .octant  (octant),
+      .in_re   (leaving_re),
+      .in_im   (leaving_im),
+      .out_re  (out_re),
+      .out_im  (out_im)
+    );
   end else begin : g_halving
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [16:0] leaving_re_q;
@@ -187,7 +206,7 @@ module fft_stage #(
     end
   end
 
-  // RNE(x / 2); only 65535 overflows, and it rounds up to 32768
+  // RNE(x / 2), where 65535 saturates instead of rounding up to 32768
   function automatic logic [15:0] halve(input logic [16:0] value);
     logic [15:0] quotient;
     logic        increment;

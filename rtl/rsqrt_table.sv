@@ -189,8 +189,9 @@ module rsqrt_table (
     constant_q <= constant_term;
   end
 
-  // stage 7: y = c0 + RNE(t1 * u / 2^12), then RNE(y / 8); y stays in
-  // [0, 2^17), so the clamp to [0, 16383] never acts
+  // stage 7: y = c0 + RNE(t1 * u / 2^12) and y14 = RNE(y / 8)
+  // y stays in [0, 2^17) for every argument, so the clamp to [0, 16383]
+  // is left out.
   logic [1:0][17:0] root_pair;
   logic [17:0]      root_total;
   logic             root_tie;

@@ -11,6 +11,12 @@ from model.numerics import TWIDDLE_FORWARD, TWIDDLE_INVERSE  # noqa: E402
 
 OUTPUT = ROOT / "rtl" / "twiddle_rom.sv"
 
+# the entries that octant_multiplier builds from fixed digits
+OCTANTS = {
+    False: {4: (23170, -23170), 8: (0, -32768), 12: (-23170, -23170)},
+    True: {4: (23170, 23170), 8: (0, 32767), 12: (-23170, 23170)},
+}
+
 
 def literal(value):
     if value < 0:
@@ -55,6 +61,12 @@ def main():
         for pair in table:
             if not all(-32768 <= value <= 32767 for value in pair):
                 print("twiddles must fit 16 bits", file=sys.stderr)
+                return 1
+    for inverse, table in ((False, TWIDDLE_FORWARD), (True, TWIDDLE_INVERSE)):
+        for exponent, pair in OCTANTS[inverse].items():
+            if table[exponent] != pair:
+                print(f"twiddle {exponent} (inverse {inverse}) is {table[exponent]}, "
+                      f"but octant_multiplier assumes {pair}", file=sys.stderr)
                 return 1
     OUTPUT.write_text(module_text())
     return 0

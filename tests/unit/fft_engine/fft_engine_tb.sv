@@ -5,7 +5,7 @@ module fft_engine_tb #(
 );
 
   localparam int TAG_WIDTH = 8;
-  localparam int LATENCY = 50;
+  localparam int LATENCY = 48;
   localparam int MAX_ROWS = 1024;
   localparam int MAX_SAMPLES = MAX_ROWS * 32 * 2;
 

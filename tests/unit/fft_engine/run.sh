@@ -2,7 +2,7 @@
 # usage: tests/unit/fft_engine/run.sh [1|2 ...], from the repository root
 build=${BUILD:-build/unit/fft_engine}
 sources="rtl/booth_encoder.sv rtl/booth_rows.sv rtl/carry_save_tree.sv rtl/twiddle_rom.sv
-  rtl/complex_multiplier.sv rtl/fft_stage.sv rtl/clock_gate.sv rtl/fft_engine.sv
+  rtl/complex_multiplier.sv rtl/octant_multiplier.sv rtl/fft_stage.sv rtl/clock_gate.sv rtl/fft_engine.sv
   tests/unit/fft_engine/ICGx1_ASAP7_75t_L.sv"
 bench=tests/unit/fft_engine/fft_engine_tb.sv
 lanes_list=${*:-"1 2"}

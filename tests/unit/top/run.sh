@@ -5,16 +5,8 @@ lanes=${LANES:-1}
 build=${BUILD:-build/rtl-core/top}/lanes$lanes
 icg_model=${ICG_MODEL:-tests/unit/fft_engine/ICGx1_ASAP7_75t_L.sv}
 cases=${*:-"pan straddle flat workload malformed"}
-sources="rtl/clock_gate.sv rtl/reset_sync.sv rtl/pyramid_ram.sv rtl/spectrum_ram.sv
-  sim/fakeram7_256x256.v sim/fakeram_256x128.v $icg_model
-  rtl/column_slice.sv rtl/control_regs.sv rtl/pyramid_writer.sv
-  rtl/window_rom.sv rtl/offset_rotator.sv rtl/hann_window.sv rtl/tile_fetch.sv
-  rtl/booth_encoder.sv rtl/booth_rows.sv rtl/carry_save_tree.sv rtl/twiddle_rom.sv
-  rtl/complex_multiplier.sv rtl/fft_stage.sv rtl/fft_engine.sv
-  rtl/leading_one.sv rtl/rsqrt_constant_rom.sv rtl/rsqrt_linear_rom.sv rtl/rsqrt_quadratic_rom.sv
-  rtl/rsqrt_table.sv ${CROSS_POWER:-rtl/cross_power.sv}
-  rtl/corner_turn.sv rtl/subpixel_divide.sv rtl/peak_finder.sv rtl/tile_sequencer.sv
-  rtl/vector_out.sv rtl/motion_estimator.sv"
+# every file in rtl/, so the list follows the units
+sources="$(ls rtl/*.sv) sim/fakeram7_256x256.v sim/fakeram_256x128.v $icg_model"
 status=0
 
 mkdir -p $build
