@@ -288,14 +288,13 @@ module motion_estimator #(
   logic [1:0][2:0][7:0]   bank_addr;
   logic [1:0][2:0][255:0] bank_wdata;
 
-  always_comb begin
-    for (int set = 0; set < 2; set++) begin
-      for (int bank = 0; bank < 3; bank++) begin
-        bank_ce[set][bank] = write_ce[set][bank] || read_ce[set][bank];
-        bank_we[set][bank] = write_we[set][bank];
-        bank_addr[set][bank] = write_ce[set][bank] ? write_addr[set][bank] : read_addr[set][bank];
-        bank_wdata[set][bank] = write_wdata[set][bank];
-      end
+  assign bank_ce = write_ce | read_ce;
+  assign bank_we = write_we;
+  assign bank_wdata = write_wdata;
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+      assign bank_addr[set][bank] = write_ce[set][bank] ? write_addr[set][bank] : read_addr[set][bank];
     end
   end
 
