@@ -3,7 +3,7 @@
 # ICG_MODEL names a behavioural model of ICGx1_ASAP7_75t_L, because the kit's
 # cell model relies on specify-block delays that Verilator ignores.
 build=build/rtl-bus/unit/control_regs
-icg_model=${ICG_MODEL:-build/rtl-bus/ICGx1_ASAP7_75t_L.v}
+icg_model=${ICG_MODEL:-sim/ICGx1_ASAP7_75t_L.sv}
 sources="rtl/reset_sync.sv rtl/clock_gate.sv rtl/control_regs.sv $icg_model"
 bench=tests/unit/control_regs/control_regs_tb.sv
 seeds=${*:-"1 2"}

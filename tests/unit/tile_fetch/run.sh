@@ -2,7 +2,7 @@
 # usage: tests/unit/tile_fetch/run.sh [1|2 ...], from the repository root
 # ICG_MODEL names a behavioural model of the clock-gate cell ICGx1_ASAP7_75t_L.
 build=build/rtl-fetch/unit
-icg_model=${ICG_MODEL:-tests/unit/fft_engine/ICGx1_ASAP7_75t_L.sv}
+icg_model=${ICG_MODEL:-sim/ICGx1_ASAP7_75t_L.sv}
 sources="rtl/clock_gate.sv rtl/carry_save_tree.sv rtl/window_rom.sv rtl/offset_rotator.sv rtl/hann_window.sv rtl/tile_fetch.sv
   rtl/pyramid_ram.sv sim/fakeram7_256x256.v $icg_model"
 bench=tests/unit/tile_fetch/tile_fetch_tb.sv

@@ -3,7 +3,7 @@
 # ICG_MODEL names a behavioural model of the clock-gate cell ICGx1_ASAP7_75t_L.
 lanes=${LANES:-1}
 build=${BUILD:-build/rtl-core/top}/lanes$lanes
-icg_model=${ICG_MODEL:-tests/unit/fft_engine/ICGx1_ASAP7_75t_L.sv}
+icg_model=${ICG_MODEL:-sim/ICGx1_ASAP7_75t_L.sv}
 cases=${*:-"pan straddle flat workload malformed"}
 # every file in rtl/, so the list follows the units
 sources="$(ls rtl/*.sv) sim/fakeram7_256x256.v sim/fakeram_256x128.v $icg_model"
