@@ -1,0 +1,130 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := motion_estimator
+LANES ?= 1
+THREADS ?= 6
+BUILD ?= build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+CONFIG := signoff/$(DESIGN).toml
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COMMON := flow/setup.tcl flow/settings/common.tcl
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+export BUILD_DIR := $(BUILD)
+export RTL_FILES
+export LANES
+
+.PHONY: all synth floorplan place cts route final gds views check early signoff count clean FORCE
+
+all: gds
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# A stage redoes its work when the content of its inputs changes. Each stamp
+# holds their checksums and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(1)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
+	$(call stamp,LANES=$(LANES) $(shell yosys -V))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1
+	grep "Chip area for top module" $(BUILD)/synth_stat.txt
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+    flow/scan_swap.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(COMMON) FORCE
+	$(call stamp,$(shell openroad -version))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+	grep "^floorplan:" $(LOGS)/floorplan.log
+
+$(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl \
+    flow/settings/place.tcl flow/settings/scan.tcl constraints/func.sdc $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/place.odb: $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1
+	head -1 $(BUILD)/reports/place.rpt
+
+$(STAMPS)/cts: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl flow/settings/cts.tcl \
+    constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+	head -1 $(BUILD)/reports/cts.rpt
+
+$(STAMPS)/route: $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl flow/settings/route.tcl \
+    constraints/func.sdc $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
+	head -1 $(BUILD)/reports/route.rpt
+
+$(STAMPS)/final: $(BUILD)/route.odb flow/final.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1
+
+# the technology file finds its LEFs from the DEF's folder
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1
+
+# hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
+views: $(BUILD)/final.gds
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1; \
+	done
+	ls $(BUILD)/views
+
+# floorplan and scan targets on the placed design
+check: $(BUILD)/place.odb
+	$(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|license"
+
+early: $(BUILD)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/place.odb
+
+# cells per unit at both lane counts
+count:
+	$(MAKE) synth LANES=1 BUILD=build/$(DESIGN)_lanes_1
+	$(MAKE) synth LANES=2 BUILD=build/$(DESIGN)_lanes_2
+	for lanes in 1 2; do \
+	  echo "LANES = $$lanes: cells, area in um2, module and instance (the top line is the total)"; \
+	  awk '/design hierarchy/ {on = 1; next} on && /wires/ {exit} \
+	    on && $$1 ~ /^[0-9]+$$/ {split($$3, name, "$$"); sub(/^$(DESIGN)[.]?/, "", name[2]); \
+	    printf "%8d %10s  %s %s\n", $$1, $$2, name[1], name[2]}' build/$(DESIGN)_lanes_$$lanes/synth_stat.txt; \
+	done
+
+signoff: $(BUILD)/final.gds
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,21 @@
+source flow/setup.tcl
+source flow/reports.tcl
+
+open_stage route
+set ::clock_tree_built 1
+read_mode func
+set_propagated_clock [all_clocks]
+
+# fill every row, decaps first
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# the extraction below drops the router's patches, so the database is written first
+save_stage final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final

@@ -1,0 +1,28 @@
+source flow/setup.tcl
+source flow/reports.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_mode func
+set_dont_use [get_lib_cells [lmap pattern $place_dont_use {string cat */ $pattern}]]
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer -verbose 1
+check_antennas
+global_connect
+
+estimate_parasitics -global_routing
+report_stage route
+save_stage route

@@ -1,0 +1,3 @@
+set design motion_estimator
+set threads 6
+set vts {L SL}

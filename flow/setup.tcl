@@ -1,0 +1,163 @@
+foreach file [lsort [glob flow/settings/*.tcl]] {
+  source $file
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build_dir $::env(BUILD_DIR)
+set macro_masters {fakeram7_256x256 fakeram_256x128}
+
+proc cell_libraries {corner vts} {
+  global lib_dir
+  set files {}
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]
+    }
+    lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib]
+  }
+  return $files
+}
+
+proc macro_libraries {} {
+  global lib_dir macro_masters
+  set files {}
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc read_physical {vts} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# the macros have a typical view only, so both corners read it
+proc read_timing {vts} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach file [cell_libraries SS $vts] {
+    read_liberty -corner slow $file
+  }
+  foreach file [cell_libraries FF $vts] {
+    read_liberty -corner fast $file
+  }
+  foreach file [macro_libraries] {
+    read_liberty -corner slow $file
+    read_liberty -corner fast $file
+  }
+}
+
+proc set_parasitic_estimates {} {
+  global platform cts_clock_layer
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $cts_clock_layer
+}
+
+proc open_stage {stage} {
+  global build_dir vts threads
+  set_thread_count $threads
+  read_timing $vts
+  read_db $build_dir/$stage.odb
+  set_parasitic_estimates
+}
+
+# a constraint that matches nothing stops the flow
+proc read_mode {mode} {
+  utl::teeStringBegin
+  read_sdc constraints/$mode.sdc
+  set log [utl::teeStringEnd]
+  foreach line [split $log \n] {
+    if {[regexp {not found} $line]} {
+      error "constraints/$mode.sdc: $line"
+    }
+  }
+}
+
+# so does an endpoint that no constraint reaches; a set_max_delay counts
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set log [utl::teeStringEnd]
+  set loose {}
+  foreach line [split $log \n] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      set pins [get_pins -quiet $name]
+      if {![llength $pins] || ![llength [find_timing_paths -to $pins -path_delay max]]} {
+        lappend loose $name
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] unconstrained endpoints: [lrange $loose 0 9]"
+  }
+}
+
+# Electrical repair skips nets that case analysis holds, and the scan enable
+# reaches every scan flop, so the test-control registers are set free for it.
+proc release_test_control {} {
+  foreach net {scan_enable_q test_mode_q} {
+    unset_case_analysis [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  }
+  unset_case_analysis [get_ports {scan_enable test_mode}]
+}
+
+# every supply pin on its net, and each net in one piece up to its pins
+proc check_supplies {} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] supply pins unconnected: [lrange $loose 0 9]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# objects by query
+proc find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^$name\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $name: found [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc ports_matching {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name] && [$bterm getSigType] eq "SIGNAL"} {
+      regexp {^([^\[]*)(?:\[(\d+)\])?$} $name -> base bit
+      lappend found [list $base [expr {$bit eq "" ? -1 : $bit}] $name]
+    }
+  }
+  return [lmap entry [lsort -index 0 [lsort -index 1 -integer $found]] {lindex $entry 2}]
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}
