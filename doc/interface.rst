@@ -175,6 +175,12 @@ can follow each other in consecutive cycles. ``vec_tready`` low stops the
 estimation without losing or reordering a record, and the hold-off of the
 pyramid stream lasts until the last record is taken.
 
+The macro holds at most five records, the one on ``vec_tdata`` included. While
+``vec_tready`` is low, the estimation goes on until five records are held (or
+all that remain of the estimation) and then waits. When ``vec_tready`` is high
+again, the held records are sent in consecutive cycles while it stays high, and
+the estimation resumes.
+
 ``vec_tdata`` and ``vec_tlast`` carry no meaning while ``vec_tvalid`` is low.
 
 

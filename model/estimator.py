@@ -1,3 +1,4 @@
+import os
 import statistics
 import sys
 from collections import namedtuple
@@ -54,7 +55,14 @@ def estimate(reference, current, threshold=DEFAULT_THRESHOLD, parity=0):
 
 
 def estimate_stream(beats, threshold=DEFAULT_THRESHOLD, enable=True):
-    return [estimate(run.reference, run.current, threshold, run.parity) for run in estimations(beats, enable)]
+    runs = estimations(beats, enable)
+    if isinstance(threshold, int):
+        thresholds = [threshold] * len(runs)
+    else:
+        thresholds = list(threshold)
+    if len(thresholds) != len(runs):
+        raise ValueError("%d thresholds for %d estimations" % (len(thresholds), len(runs)))
+    return [estimate(run.reference, run.current, limit, run.parity) for run, limit in zip(runs, thresholds)]
 
 
 # case files
@@ -90,8 +98,16 @@ def print_tiles(run):
                                                        int(result.failed), result.record))
 
 
+def read_thresholds(path):
+    return [word - 65536 if word & 0x8000 else word for word in read_words(path)]
+
+
 def check_case(directory, threshold, verbose):
     beats = read_beats(directory + "/beats.hex")
+    if threshold is None and os.path.exists(directory + "/thresholds.hex"):
+        threshold = read_thresholds(directory + "/thresholds.hex")
+    elif threshold is None:
+        threshold = DEFAULT_THRESHOLD
     runs = estimate_stream(beats, threshold)
     computed = [result.record for run in runs for result in run]
     expected = read_words(directory + "/records.hex")
@@ -122,20 +138,22 @@ def check_case(directory, threshold, verbose):
 
 
 def main(arguments):
-    threshold = DEFAULT_THRESHOLD
+    threshold = None
     verbose = False
     directories = []
     words = list(arguments)
     while words:
         word = words.pop(0)
         if word == "--threshold" and words:
-            threshold = int(words.pop(0), 0)
+            threshold = [int(value, 0) for value in words.pop(0).split(",")]
+            if len(threshold) == 1:
+                threshold = threshold[0]
         elif word == "--verbose":
             verbose = True
         else:
             directories.append(word)
     if len(directories) != 1 or directories[0].startswith("-"):
-        print("usage: python3 -m model.estimator [--threshold N] [--verbose] CASE_DIR")
+        print("usage: python3 -m model.estimator [--threshold N[,N...]] [--verbose] CASE_DIR")
         return 2
     return check_case(directories[0].rstrip("/"), threshold, verbose)
 

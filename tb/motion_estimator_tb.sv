@@ -14,6 +14,8 @@ module motion_estimator_tb;
   localparam int PAN_TOLERANCE = 8;
   localparam int FIRST_TRANSFER_EDGE = 5;
   localparam int FOLLOW_CYCLES = 8;
+  localparam int HELD_RECORDS = 5;
+  localparam int HOLD_CYCLES = 60000;
 
   localparam logic [9:0] ID_OFFSET = 10'h000;
   localparam logic [9:0] CONTROL_OFFSET = 10'h004;
@@ -187,6 +189,7 @@ module motion_estimator_tb;
   logic [67:0] beat_memory [BEAT_DEPTH];
   logic [31:0] expected_records [RECORD_DEPTH];
   logic [31:0] count_memory [2];
+  logic [15:0] case_thresholds [2];
   int beat_total = 0;
   int record_total = 0;
   int expected_total = 0;
@@ -314,6 +317,8 @@ module motion_estimator_tb;
     end
     count_memory[0] = 0;
     count_memory[1] = 0;
+    case_thresholds[0] = 0;
+    case_thresholds[1] = 0;
   end
 
   // clocks
@@ -441,6 +446,19 @@ module motion_estimator_tb;
       fail($sformatf("case %s: %0d good frames but %0d records", name, case_good_count, record_total));
     $display("case %s: %0d beats, %0d good frames, %0d damaged, %0d records", name, beat_total, case_good_count,
              case_damaged_count, record_total);
+  endtask
+
+  task automatic load_thresholds(input string name, input int count);
+    string file;
+    int handle;
+    file = {"tests/cases/", name, "/thresholds.hex"};
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail({"cannot read ", file});
+      finish_run();
+    end
+    $fclose(handle);
+    $readmemh(file, case_thresholds, 0, count - 1);
   endtask
 
   // frame starts of the case, by the stream rules
@@ -1161,6 +1179,41 @@ module motion_estimator_tb;
       fail("the malformed case damages no frame");
   endtask
 
+  task automatic test_faint();
+    load_case("faint");
+    load_thresholds("faint", 1);
+    write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[0]}, 4'hF, OKAY);
+    run_case("faint");
+    check_registers();
+    frame_figures();
+  endtask
+
+  task automatic test_threshold_edge();
+    int failed_first;
+    load_case("threshold_edge");
+    load_thresholds("threshold_edge", 2);
+    write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[0]}, 4'hF, OKAY);
+    read_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[0]}, 32'hFFFFFFFF, OKAY, "PEAK_THRESHOLD");
+    set_watchdog(case_good_count - 1, beat_total / FRAME_BEATS + 1);
+    fork
+      stream_beats(0, beat_total);
+      begin
+        wait (estimations_started == 1);
+        clk_cycles(2 * FOLLOW_CYCLES);
+        write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[1]}, 4'hF, OKAY);
+        wait (estimations_done == 1);
+        failed_first = failed_in_run;
+      end
+    join
+    wait_estimations(case_good_count - 1);
+    if (records_seen != record_total)
+      fail($sformatf("%0d records, the case has %0d", records_seen, record_total));
+    if (failed_in_run - failed_first <= failed_first)
+      fail($sformatf("%0d tiles failed at threshold %0d and %0d at %0d, expected more at the higher one", failed_first,
+                     case_thresholds[0], failed_in_run - failed_first, case_thresholds[1]));
+    check_registers();
+  endtask
+
   task automatic test_backpressure();
     load_case("pan");
     set_watchdog(1, 3);
@@ -1170,10 +1223,26 @@ module motion_estimator_tb;
         stream_beats(0, FRAME_BEATS);
       end
       begin
+        int start;
+        int burst;
         wait (estimations_started == 1);
         @(negedge clk);
         vec_tready = 0;
-        clk_cycles(30000);
+        clk_cycles(HOLD_CYCLES);
+
+        // the held records leave back to back
+        vec_tready = 1;
+        start = records_seen;
+        burst = 0;
+        @(negedge clk);
+        while (records_seen == start + burst + 1) begin
+          burst++;
+          @(negedge clk);
+        end
+        $display("FIGURE held_records %0d", burst);
+        if (burst != HELD_RECORDS)
+          fail($sformatf("%0d records came back to back after %0d cycles of backpressure, expected %0d", burst, HOLD_CYCLES,
+                         HELD_RECORDS));
         while (record_position < TILES - 1 && estimation_active) begin
           vec_tready = random_bit();
           @(negedge clk);
@@ -1838,6 +1907,8 @@ module motion_estimator_tb;
       "straddle": test_straddle();
       "flat": test_flat();
       "malformed": test_malformed();
+      "faint": test_faint();
+      "threshold_edge": test_threshold_edge();
       "backpressure": test_backpressure();
       "reset_clk": test_reset_clk();
       "reset_axil": test_reset_axil();

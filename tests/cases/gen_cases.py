@@ -7,12 +7,14 @@ import numpy
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.estimator import estimate_stream
+from model.estimator import DEFAULT_THRESHOLD, estimate, estimate_stream
 from model.pyramid import build_pyramid, frame_beats
 
 CASES = os.path.dirname(os.path.abspath(__file__))
 SCENE_SIZE = 256
 CROP = 64
+FAINT_LEVELS = 3
+FAINT_THRESHOLD = 0
 
 
 # scene
@@ -56,10 +58,10 @@ def frame_at(image, pan_x, pan_y):
 
 # case files
 
-def write_case(name, beats, summary):
+def write_case(name, beats, summary, thresholds=None):
     directory = os.path.join(CASES, name)
     os.makedirs(directory, exist_ok=True)
-    runs = estimate_stream(beats)
+    runs = estimate_stream(beats, DEFAULT_THRESHOLD if thresholds is None else thresholds)
     records = [result.record for run in runs for result in run]
     with open(os.path.join(directory, "beats.hex"), "w") as handle:
         for data, tuser, tlast in beats:
@@ -69,6 +71,10 @@ def write_case(name, beats, summary):
             handle.write("%08x\n" % record)
     with open(os.path.join(directory, "counts.hex"), "w") as handle:
         handle.write("%08x\n%08x\n" % (len(beats), len(records)))
+    if thresholds is not None:
+        with open(os.path.join(directory, "thresholds.hex"), "w") as handle:
+            for threshold in thresholds:
+                handle.write("%04x\n" % (threshold & 0xFFFF))
     with open(os.path.join(directory, "README.txt"), "w") as handle:
         handle.write(summary.strip() + "\n")
 
@@ -185,6 +191,51 @@ The only estimation is C against A (parity 1). Good frames 2, line errors 3. Pea
 """)
 
 
+def faint(image, levels):
+    steps = (image - image.min()) * levels // (image.max() - image.min() + 1)
+    return 128 - levels // 2 + steps
+
+
+def faint_case(image):
+    low = faint(image, FAINT_LEVELS)
+    reference = frame_at(low, 0, 0)
+    current = frame_at(low, 6, -4)
+    runs = write_case("faint", frame_beats(reference) + frame_beats(current), """
+The scene of the pan case reduced to %d grey levels (%d to %d), the second frame panned by (+6, -4) pixels at level 0.
+Away from DC the spectra are a few LSB, so every rounding of the transform and the normalizer moves the phases and
+with them the vectors. Peak threshold %d, so that no tile fails.
+""" % (FAINT_LEVELS, 128 - FAINT_LEVELS // 2, 127 + FAINT_LEVELS - FAINT_LEVELS // 2, FAINT_THRESHOLD), [FAINT_THRESHOLD])
+    if any(result.failed for result in runs[0]):
+        raise ValueError("a faint tile fails the threshold")
+    report_truth(runs[0], 6, -4)
+
+
+def centre_pixels():
+    level0 = [[0] * 128 for row in range(128)]
+    for tile in range(49):
+        magnitude = tile % 32 + 1
+        level0[16 * (tile // 7) + 16][16 * (tile % 7) + 16] = min(255, 8 * magnitude)
+    return build_pyramid(level0)
+
+
+def threshold_edge_case():
+    frame = centre_pixels()
+    results = estimate(frame, frame)
+    heights = sorted(result.peak.value for result in results)
+    fine = [result.peak.value for result in results if result.tile.level == 0]
+    median = heights[len(heights) // 2]
+    thresholds = [median, median + 1]
+    runs = write_case("threshold_edge", 3 * frame_beats(frame), """
+Three identical frames (zero motion). Each level-0 tile holds one bright pixel at its centre on black, of brightness 8c
+(255 for c = 32) with c = 1 to 32 in tile order, then 1 to 17. Its spectrum is then +-c in every bin, the cross power
+c * c, and the peak height is exactly that one normalized magnitude (%d to %d), so every level-0 peak rests on the
+reciprocal root to the last LSB. The first estimation runs with the peak threshold at the median peak height, %d, the
+second at %d. The vectors are all zero.
+""" % (min(fine), max(fine), thresholds[0], thresholds[1]), thresholds)
+    if [result.failed for result in runs[0]] == [result.failed for result in runs[1]]:
+        raise ValueError("the two thresholds fail the same tiles")
+
+
 def main():
     image = scene(1)
     workload_case(image)
@@ -192,6 +243,8 @@ def main():
     straddle_case(image)
     flat_case(image)
     malformed_case(image)
+    faint_case(image)
+    threshold_edge_case()
 
 
 if __name__ == "__main__":
