@@ -108,7 +108,7 @@ check: $(BUILD)/place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check.log | grep -v "^\[INFO\|^OpenROAD\|^Features\|license"
 
 early: $(BUILD)/place.odb
-	signoff run $(CONFIG) --early $(BUILD)/place.odb
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place.odb
 
 # cells per unit at both lane counts
 count:
@@ -122,7 +122,7 @@ count:
 	done
 
 signoff: $(BUILD)/final.gds
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

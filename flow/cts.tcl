@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 foreach {clock offset} $cts_trunks {
   set net [[$block findBTerm $clock] getNet]
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${clock}_trunk]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${clock}_root]
   set trunk [odb::dbNet_create $block ${clock}_trunk]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -43,20 +43,20 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# each SRAM joins the leaf net of its own clock that is driven nearest to its clock pin
+# each SRAM joins the ungated leaf net of its own clock that is driven nearest to its clock pin
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_inst $net]
   if {$driver eq "NULL" || ![is_repeater $driver]} continue
   foreach load [$net getITerms] {
     if {[is_scan_flop [$load getInst]] && [[$load getMTerm] getName] eq "CLK"} {
-      lappend leaves $net [clock_source $net] [location $driver]
+      lappend leaves $net [ungated_source $net] [location $driver]
       break
     }
   }
 }
 foreach {iterm net} $macro_clocks {
-  set clock [clock_source $net]
+  set clock [ungated_source $net]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -96,5 +96,5 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-report_stage cts
 save_stage cts
+report_stage cts

@@ -7,45 +7,60 @@ set ::clock_tree_built 1
 read_mode func
 set_dont_use [get_lib_cells [lmap pattern $place_dont_use {string cat */ $pattern}]]
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 set block [ord::get_db_block]
 
-# only new and resized cells may move
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
-}
 set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set pins [dict create]
 foreach net [$block getNets] {
-  dict set before [$net getName] [llength [$net getITerms]]
+  dict set pins [$net getName] [llength [$net getITerms]]
 }
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
 
-# nets whose pins changed lose their wires and are routed again
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# nets whose pins changed or moved lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set changed [[$iterm getNet] getName] 1
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+    dict set changed $name 1
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/eco_drc.rpt
-filler_placement $fill_cells
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+set fillers {}
+foreach vt $vts {
+  foreach cell $fill_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 
 save_stage eco

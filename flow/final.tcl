@@ -7,7 +7,13 @@ read_mode func
 set_propagated_clock [all_clocks]
 
 # fill every row, decaps first
-filler_placement $fill_cells
+set fillers {}
+foreach vt $vts {
+  foreach cell $fill_cells {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -22,5 +22,5 @@ global_connect
 
 check_supplies
 check_constrained
-report_stage place
 save_stage place
+report_stage place

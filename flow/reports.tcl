@@ -39,6 +39,10 @@ proc report_stage {stage} {
   puts "worst hold paths at the fast corner"
   report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
   report_checks -path_delay max -scenes slow -group_path_count 2 -fields {slew cap fanout} -digits 1
+  if {[info exists ::clock_tree_built]} {
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   utl::teeFileEnd
 }

@@ -11,18 +11,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
+# repair on global-route parasitics, then route the changed nets again
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas
 global_connect
 
+save_stage route
 estimate_parasitics -global_routing
 report_stage route
-save_stage route

@@ -26,6 +26,19 @@ proc clock_source {net} {
   return ""
 }
 
+# the clock port behind a net through buffers alone, so that no gate lies between
+proc ungated_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![is_repeater $driver]} break
+    set net [[$driver getFirstInput] getNet]
+  }
+  return ""
+}
+
 proc clock_port {inst} {
   set port [clock_source [[$inst findITerm CLK] getNet]]
   if {$port eq ""} {

@@ -82,7 +82,7 @@ proc read_mode {mode} {
   }
 }
 
-# so does an endpoint that no constraint reaches; a set_max_delay counts
+# so does an endpoint that no constraint reaches, where a set_max_delay counts as one
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints

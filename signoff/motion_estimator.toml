@@ -30,10 +30,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 [[inserted]]
-hold = { scan_enable = 0 }
+hold = { scan_enable = 0, "scan_enable_q*/QN" = 1 }
 ports = ["south_scan_in*", "north_scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement, and the RTL ties their outputs low"
+reason = "the scan chains are stitched after placement from the registered scan enable, and the RTL ties their outputs low"
 
 [[crossing]]
 scheme = "reset"
