@@ -235,6 +235,25 @@ foreach net {VDD VSS} {
 result layers [expr {![llength $high] && [lsort -unique $supply_pins] eq $pdn_pin_layer && $max_routing_layer eq "M7"}] \
   "signals $min_routing_layer to $max_routing_layer, supply pins on [lsort -unique $supply_pins] [lrange $high 0 4]"
 
+# supplies: every supply pin of every cell and macro is on VDD or VSS
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {![llength $floating]}] "[llength $floating] supply pins off VDD and VSS [lrange $floating 0 4]"
+
+# legality: no overlap, every cell on a row site, macros inside the core
+set illegal [catch {check_placement} placement_message]
+result placement [expr {!$illegal}] [expr {$illegal ? [string range $placement_message 0 120] : "check_placement clean"}]
+
 # scan: every flop but the plain ones sits on one chain of one clock
 proc enabled_by {iterm enable} {
   set net [$iterm getNet]

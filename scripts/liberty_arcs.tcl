@@ -327,7 +327,7 @@ set corner $::env(CHECK_CORNER)
 lassign [dict get $views $corner view] library top view_pins view_arcs
 puts "liberty_arcs $corner: [dict get $views $corner file], cell $top, [dict size $view_pins] pins, [dict size $view_arcs] arcs"
 
-# cells of the corner in the flavours that the netlist uses, and the SRAM views, which are typical only
+# the corner's cells in the netlist's flavours, and the typical-only SRAM views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_msg 1212 198
 set channel [open $netlist]
@@ -415,8 +415,8 @@ foreach port [all_inputs] {
   set_input_transition -fall $fall $port
 }
 
-# The views are written without derates and uncertainty, which the level that
-# reads them applies itself.
+# write_timing_model leaves out derates and uncertainty, and the level that
+# reads the views applies its own, so they are left out here too.
 unset_timing_derate
 
 # clocks and their ports
@@ -556,7 +556,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
     lappend misses "port $name is missing from the view"
   }
 }
-# the supply pins, which carry no arc, are all that the netlist may lack
+# pins that carry no arc and that the netlist lacks (the supplies) are only noted
 set supplies {}
 foreach name [dict keys $view_pins] {
   if {[dict exists $design_ports $name]} continue
