@@ -18,7 +18,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES
 export LANES
 
-.PHONY: all synth floorplan place cts route final gds views check early signoff count clean FORCE
+.PHONY: all synth floorplan place cts route final gds views picture check early signoff count clean FORCE
 
 all: gds
 
@@ -99,9 +99,14 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
 views: $(BUILD)/final.gds
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1; \
+	  VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(LOGS)/views_slews_$$corner.log 2>&1; \
+	  VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1; \
 	done
 	ls $(BUILD)/views
+
+# the routed layout's picture for the README
+picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160
 
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb
@@ -121,8 +126,26 @@ count:
 	    printf "%8d %10s  %s %s\n", $$1, $$2, name[1], name[2]}' build/$(DESIGN)_lanes_$$lanes/synth_stat.txt; \
 	done
 
-signoff: $(BUILD)/final.gds
-	signoff run $(CONFIG) -j $(THREADS)
+# The sign-off command, then the project's own checks of the targets that it
+# does not measure. Every check runs, and the target fails if any of them did.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff: $(BUILD)/final.gds views
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	python3 scripts/slvt_share.py $(BUILD)/final.odb || status=1; \
+	python3 scripts/pin_match.py lef $(BUILD)/views/$(DESIGN).lef || status=1; \
+	$(PYTHON_EXE) scripts/pin_match.py gds $(BUILD)/final.gds --layer-map $(BUILD)/klayout.lyt || status=1; \
+	scripts/clock_tree.tcl $(BUILD)/final.odb slow constraints/func.sdc $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	scripts/clock_tree.tcl $(BUILD)/final.odb fast constraints/func.sdc $(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	python3 scripts/xcheck_reset.py || status=1; \
+	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/layout/final.v || status=1; \
+	for mode in func shift; do \
+	  scripts/abutted_timing.tcl $(SIGNOFF_OUT)/layout/final.v slow $(SIGNOFF_OUT)/parasitics/SS.spef $$mode || status=1; \
+	  scripts/abutted_timing.tcl $(SIGNOFF_OUT)/layout/final.v fast $(SIGNOFF_OUT)/parasitics/FF.spef $$mode || status=1; \
+	done; \
+	scripts/liberty_arcs.tcl $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef constraints/func.sdc \
+	  $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_TT.lib $(BUILD)/views/$(DESIGN)_FF.lib || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
