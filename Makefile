@@ -18,7 +18,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES
 export LANES
 
-.PHONY: all synth floorplan place cts route final gds views picture check early signoff count clean FORCE
+.PHONY: all synth floorplan place cts route final eco gds views picture check early signoff count clean FORCE
 
 all: gds
 
@@ -83,6 +83,19 @@ $(STAMPS)/final: $(BUILD)/route.odb flow/final.tcl $(COMMON) FORCE
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1
+
+# A repair round on the routed database, timed with sign-off's own parasitics
+# of the final run. It writes eco.odb beside final.odb and leaves the rest as is.
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef \
+    constraints/func.sdc $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	head -1 $(BUILD)/reports/eco.rpt
+
+eco: $(BUILD)/eco.odb
 
 # the technology file finds its LEFs from the DEF's folder
 PLATFORM := $(FLOW_HOME)/platforms/asap7

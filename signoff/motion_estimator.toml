@@ -30,10 +30,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 [[inserted]]
-hold = { scan_enable = 0, "scan_enable_q*/QN" = 1 }
+hold = { scan_enable = 0, "SDFH*/SE" = 0 }
 ports = ["south_scan_in*", "north_scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement from the registered scan enable, and the RTL ties their outputs low"
+reason = "the scan chains are stitched after placement, and the RTL ties their outputs low; the scan flops take their enable from the registered scan_enable, whose start state is free, so their enable pins are held at 0"
 
 [[crossing]]
 scheme = "reset"

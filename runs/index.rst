@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design at LANES = 1. Slacks are at
+the slow corner (setup) and the fast corner (hold) unless a row says otherwise.
+Rows from the flow's own reports use its parasitic estimate at that stage;
+rows marked sign-off come from ``signoff run`` on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+   * - synthesis, LANES = 1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,559 (52,637 cells)
+   * - synthesis, LANES = 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,492 (89,022 cells)
+   * - first placement
+     - global placement
+     - +9.6
+     - 0
+     - not judged (ideal clocks)
+     -
+     -
+     - 7,424.8
+   * - first clock tree
+     - clock tree
+     - -6.7
+     - -6.7
+     - +10.0
+     -
+     -
+     - 8,134.7
+   * - first route
+     - detailed route
+     - +3.7
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,182.7
+   * - first route, sign-off timing
+     - sign-off, timing and layout groups
+     - +13.0
+     - 0
+     - -19.9 (188 endpoints at FF)
+     - 0
+     - 0 router markers
+     - 8,183
+
+Records: :doc:`synthesis_lanes`, :doc:`first_route`.

@@ -1,0 +1,37 @@
+=====================================
+Second routed run and full sign-off
+=====================================
+
+The second run rebuilt the design from synthesis with the scripts of the first
+run's fixes: the clock trunk nets no longer share a name with their root
+buffers, and repair_design runs after global routing. Placement, the clock
+tree and routing gave the same figures as the first run (59,219 cells after
+routing, 0 router markers), so only the trunk renaming changed the database.
+
+``signoff run signoff/motion_estimator.toml -j 9`` on it (every check)::
+
+    PASS  lock, placement, size, structure, design, grid, corners, lvs,
+          crossings, bench, macros, constrained, exceptions, sdc, coverage,
+          power, routing, ir
+    ERROR rtl, equiv   [[inserted]] hold: scan_enable_q*/QN matches no input
+          port, INSTANCE/PIN or CELL/PIN of the final netlist
+    FAIL  parasitics   nothing fails under the pending row motion_estimator:parasitics
+    OPEN  slack        fail hold/func/FF: -0.011742 ns, south_scan_in[2] to
+          u_tile_fetch/bank_addr_q[0]$_DFF_P_/SI; 3 of 16074 endpoints miss
+    OPEN  electrical   fail slew/func/SS: 78 pins over; worst u_tile_fetch/_0978_/B2 0.3768 ns
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.076422 ns (at most 0.04545)
+                       fail slew/func/TT: 143.56 ps (at most 60)
+
+With the trunk nets extracted, hold improved from -19.9 ps on 188 endpoints
+to -11.7 ps on 3 endpoints at FF, and SS now meets hold. The parasitics
+check passes, so its pending row was removed.
+
+The equivalence checks could not start, because an ``[[inserted]]`` hold may
+name only input pins, and the entry named the output of the registered scan
+enable. The entry now holds the enable pins of the scan flops
+(``"SDFH*/SE" = 0``), and ``signoff run --only equiv`` then passed 6 of 6
+items in 31 s on this database.
+
+The slew misses are unchanged from the first run: repair_design after global
+routing did not remove them, so they stand with their figure. The clock
+misses led to the clock-tree rework in :doc:`clock_tree`.
