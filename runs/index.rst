@@ -67,4 +67,14 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers
      - 8,183
 
-Records: :doc:`synthesis_lanes`, :doc:`first_route`.
+   * - second route, full sign-off
+     - sign-off, every check
+     - +15.6
+     - 0
+     - -11.7 (3 endpoints at FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,183
+
+Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
+:doc:`clock_tree`.

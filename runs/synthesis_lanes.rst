@@ -52,8 +52,8 @@ build.
 LANES = 1 lies 2,637 cells from 50,000 and LANES = 2 lies 39,022 away, so the
 design is built with one lane. The plan's estimate (40,000 cells at one lane)
 was low mainly in the transform engine and the normalizer, whose multipliers
-are pipelined for 909 ps. With one lane the bench measures 6,346 cycles for the
-longest tile and 369,780 for a frame (``signoff run --only bench``, run
+are pipelined for 909 ps. With one lane the bench measures 6,352 cycles for the
+longest tile and 370,019 for a frame (``signoff run --only bench``, run
 test=workload), inside 6,500 and 384,000.
 
 The bands of the floorplan were drawn for one lane, so they stand as planned.

@@ -1,0 +1,90 @@
+# motion_estimator
+
+`motion_estimator` is a pyramid phase-correlation motion estimator for a camera
+SoC, hardened as one arrayable ASAP7 macro with a 909 ps core clock (1.1 GHz at
+the slow corner). Each frame arrives as an 8-bit luma pyramid (128x128, 64x64
+and 32x32) on a 64-bit AXI4-Stream from the west. The macro compares it with
+the previous frame in 59 overlapping 32x32 tiles, coarse to fine, with windowed
+2-D FFTs, a unit-magnitude cross-power spectrum and a sub-pixel peak fit, and
+sends one 32-bit vector record per tile east. Four identical instances abut
+north to south and share an AXI4-Lite column bus that runs through a register
+slice in each. The specification is in [doc/specification.rst](doc/specification.rst),
+the ports and registers in [doc/interface.rst](doc/interface.rst), and what the
+chip must provide in [doc/integration.rst](doc/integration.rst).
+
+<img src="doc/images/layout.png" alt="routed macro" width="120">
+
+The picture shows M2 to M7 of the routed macro and the outlines of its nine
+SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py` from
+the GDS of the first routed run.
+
+**The macro is not signed off.** Its open items are listed with their figures
+in `signoff/pending` and marked open in the table below.
+
+## Targets and results
+
+Figures name the run that made them; the runs are described in
+[runs/index.rst](runs/index.rst). "Second route" is the second routed run of
+the flow, judged by a whole `signoff run` (every check); the clock rows also
+give the reworked tree of the current `flow/cts.tcl`, measured at global
+route and not yet routed.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +15.6 ps | second route, sign-off |
+| hold at SS and FF | slack at least 0 | met at SS; -11.7 ps at FF on 3 endpoints | second route, sign-off (open) |
+| AXI4-Lite clock, synchronous | 1,818 ps | met | second route, sign-off |
+| scan shift, both clocks | 5,000 ps | setup met with over 3.8 ns; hold as in func | second route, sign-off |
+| longest tile | at most 6,500 cycles | 6,352 | bench, test=workload |
+| frame (59 tiles) | at most 384,000 cycles (349 us) | 370,019 | bench, test=workload |
+| child path, tile 0 to tile 1 | at most 21 cycles | 18, asserted in the RTL | bench, test=straddle |
+| cells (LANES = 1) | about 50,000 (estimate) | 52,637 synthesized, 59,225 placed after routing | synthesis; second route |
+| SLVT share | at most 35% of cells | 0.2% (2.1% with the reworked tree) | second route; clock-tree rework |
+| utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.6% after routing | floorplan; second route |
+| outline | 3:1, long edges west and east | die 136.8 um x 410.4 um (die_area_um2 56,143), core 134.622 um x 406.080 um | floorplan |
+| clock insertion delay | at most 350 ps | clk 524.2 ps, axil_clk 261.5 ps; reworked tree 355.5 and 285.7 ps | first route, scripts/clock_tree.tcl; clock-tree rework at global route (open) |
+| clock skew | within 80 ps | clk 185.7 ps, axil_clk 83.5 ps; reworked tree 56.7 and 59.2 ps | as above (open) |
+| clock slew at TT | at most 60 ps | 144 ps on 12 pins; reworked tree 37 ps at placement | second route, sign-off (open) |
+| signal slew | at most 320 ps | 78 pins over, worst 377 ps | second route, sign-off (open) |
+| routing layers | signals M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | `make check` |
+| static IR drop | at most 3% per rail | 0.79% (5.6 mV), fed at the M7 pins, 96.6 mW | second route, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass | second route, sign-off |
+| equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | second route, `signoff --only rtl,equiv` |
+| gate-level simulation | every run on both netlists | 24 of 24 | second route, sign-off |
+| north and south pin match | to the nanometre | 118 pairs at one x | `make check` |
+| Liberty arcs against extracted timing | within 5 ps | early clock-to-output 37.0 ps off at SS | first route, scripts/liberty_arcs.tcl (open) |
+| bench on RTL | every run passes | 12 of 12 | second route, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | second route, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | second route, sign-off |
+
+RTL freeze is declared at commit 2f80ccc: the RTL has not changed since, and
+the outline above was set from 52% utilization of that RTL's synthesis.
+
+## Using the repository
+
+Tools the project needs, all installed on the build machine: `signoff` (the
+project's sign-off command; only its SIGNOFF PASS signs the design off), Yosys
+with read_slang, OpenROAD with the ASAP7 platform of OpenROAD-flow-scripts
+under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), and Python 3 with NumPy.
+
+The test command is `bash .ci/run`. It runs
+`signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
+beside `make place`, then `signoff run --early` on the placed design and
+`make check`, in about 15 minutes.
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds`, `eco` | the flow by stage; each stage saves a database under `build/motion_estimator/` and is redone when the content of its inputs changes |
+| `make views` | hand-off views: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make check` | floorplan and scan targets on the placed design |
+| `make early` | `signoff run --early` on the placed design |
+| `make count` | cells per unit at LANES = 1 and 2 |
+| `make picture` | the layout picture above, from the GDS |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+
+The project's own checks, for the targets that the sign-off command does not
+measure, are in `scripts/` (see `scripts/README.txt`). The reference model is
+`model/` (`python3 -m model.estimator tests/cases/CASE`), and its cases are
+written by `tests/cases/gen_cases.py`. Unit benches are in `tests/unit/`.
+Runs are recorded in [runs/index.rst](runs/index.rst).
