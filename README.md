@@ -42,8 +42,8 @@ route and not yet routed.
 | SLVT share | at most 35% of cells | 0.2% (2.1% with the reworked tree) | second route; clock-tree rework |
 | utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.6% after routing | floorplan; second route |
 | outline | 3:1, long edges west and east | die 136.8 um x 410.4 um (die_area_um2 56,143), core 134.622 um x 406.080 um | floorplan |
-| clock insertion delay | at most 350 ps | clk 524.2 ps, axil_clk 261.5 ps; reworked tree 355.5 and 285.7 ps | first route, scripts/clock_tree.tcl; clock-tree rework at global route (open) |
-| clock skew | within 80 ps | clk 185.7 ps, axil_clk 83.5 ps; reworked tree 56.7 and 59.2 ps | as above (open) |
+| clock insertion delay | at most 350 ps | clk 532.5 ps, axil_clk 290.2 ps; reworked tree 355.5 and 285.7 ps | second route, scripts/clock_tree.tcl; clock-tree rework at global route (open) |
+| clock skew | within 80 ps | clk 169.3 ps, axil_clk 83.5 ps; reworked tree 56.7 and 59.2 ps | as above (open) |
 | clock slew at TT | at most 60 ps | 144 ps on 12 pins; reworked tree 37 ps at placement | second route, sign-off (open) |
 | signal slew | at most 320 ps | 78 pins over, worst 377 ps | second route, sign-off (open) |
 | routing layers | signals M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | `make check` |
@@ -51,8 +51,11 @@ route and not yet routed.
 | DRC, LVS | no class of error beyond a stock block's | pass | second route, sign-off |
 | equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | second route, `signoff --only rtl,equiv` |
 | gate-level simulation | every run on both netlists | 24 of 24 | second route, sign-off |
-| north and south pin match | to the nanometre | 118 pairs at one x | `make check` |
-| Liberty arcs against extracted timing | within 5 ps | early clock-to-output 37.0 ps off at SS | first route, scripts/liberty_arcs.tcl (open) |
+| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | second route, scripts/pin_match.py |
+| Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 38.2 ps off at SS; every other arc within 2 ps | second route, scripts/liberty_arcs.tcl (open) |
+| scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | second route, scripts/scan_shift.py |
+| flat timing of two abutted instances | slack at least 0 | setup +1,105.5 ps, hold +73.0 ps across the seam (func, SS and FF) | second route, scripts/abutted_timing.tcl |
+| control outputs known after reset | none unknown | 0 of 19 | RTL, scripts/xcheck_reset.py |
 | bench on RTL | every run passes | 12 of 12 | second route, sign-off |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | second route, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | second route, sign-off |
