@@ -17,6 +17,15 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# A net that shares its name with an instance can't be read back from the
+# written netlist, and the extractor drops its parasitics, so it takes a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # the extraction below drops the router's patches, so the database is written first
 save_stage final
 write_def $build_dir/final.def

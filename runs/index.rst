@@ -76,5 +76,14 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers, DRC and LVS pass
      - 8,183
 
+   * - third route (reworked clock tree), full sign-off
+     - sign-off, every check
+     - +31.5
+     - 0
+     - -14.4 (2 endpoints at FF)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 8,255
+
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
-:doc:`clock_tree`.
+:doc:`clock_tree`, :doc:`third_route`.

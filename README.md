@@ -15,8 +15,8 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 <img src="doc/images/layout.png" alt="routed macro" width="120">
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
-SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py` from
-the GDS of the first routed run.
+SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
+(`make picture`) from the GDS of the third routed run.
 
 **The macro is not signed off.** Its open items are listed with their figures
 in `signoff/pending` and marked open in the table below.
@@ -24,41 +24,40 @@ in `signoff/pending` and marked open in the table below.
 ## Targets and results
 
 Figures name the run that made them; the runs are described in
-[runs/index.rst](runs/index.rst). "Second route" is the second routed run of
-the flow, judged by a whole `signoff run` (every check); the clock rows also
-give the reworked tree of the current `flow/cts.tcl`, measured at global
-route and not yet routed.
+[runs/index.rst](runs/index.rst). "Third route" is the current flow's routed
+run (the reworked clock tree), judged by a whole `signoff run` in which 25
+checks pass; "second route" is the run before it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +15.6 ps | second route, sign-off |
-| hold at SS and FF | slack at least 0 | met at SS; -11.7 ps at FF on 3 endpoints | second route, sign-off (open) |
-| AXI4-Lite clock, synchronous | 1,818 ps | met | second route, sign-off |
-| scan shift, both clocks | 5,000 ps | setup met with over 3.8 ns; hold as in func | second route, sign-off |
+| core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +31.5 ps | third route, sign-off |
+| hold at SS and FF | slack at least 0 | -13.5 ps at SS, -14.4 ps at FF, on 2 scan-in port paths | third route, sign-off (open) |
+| AXI4-Lite clock, synchronous | 1,818 ps | met | third route, sign-off |
+| scan shift, both clocks | 5,000 ps | setup met with 3.86 ns to spare; hold as in func | third route, sign-off |
 | longest tile | at most 6,500 cycles | 6,352 | bench, test=workload |
 | frame (59 tiles) | at most 384,000 cycles (349 us) | 370,019 | bench, test=workload |
 | child path, tile 0 to tile 1 | at most 21 cycles | 18, asserted in the RTL | bench, test=straddle |
-| cells (LANES = 1) | about 50,000 (estimate) | 52,637 synthesized, 59,225 placed after routing | synthesis; second route |
-| SLVT share | at most 35% of cells | 0.2% (2.1% with the reworked tree) | second route; clock-tree rework |
-| utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.6% after routing | floorplan; second route |
+| cells (LANES = 1) | about 50,000 (estimate) | 52,637 synthesized, 57,891 placed after routing | synthesis; third route |
+| SLVT share | at most 35% of cells | 2.1% | third route, scripts/slvt_share.py |
+| utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.8% after routing | floorplan; third route |
 | outline | 3:1, long edges west and east | die 136.8 um x 410.4 um (die_area_um2 56,143), core 134.622 um x 406.080 um | floorplan |
-| clock insertion delay | at most 350 ps | clk 532.5 ps, axil_clk 290.2 ps; reworked tree 355.5 and 285.7 ps | second route, scripts/clock_tree.tcl; clock-tree rework at global route (open) |
-| clock skew | within 80 ps | clk 169.3 ps, axil_clk 83.5 ps; reworked tree 56.7 and 59.2 ps | as above (open) |
-| clock slew at TT | at most 60 ps | 144 ps on 12 pins; reworked tree 37 ps at placement | second route, sign-off (open) |
-| signal slew | at most 320 ps | 78 pins over, worst 377 ps | second route, sign-off (open) |
+| clock insertion delay | at most 350 ps | clk 328.0 ps, axil_clk 248.9 ps at SS | third route, scripts/clock_tree.tcl |
+| clock skew | within 80 ps | clk 61.3 ps, axil_clk 49.5 ps at SS; 51.2 and 46.6 ps at FF | third route, scripts/clock_tree.tcl |
+| clock slew at TT | at most 60 ps | 73.6 ps on 1 of 7,034 pins | third route, sign-off (open) |
+| port-register skew, signal slew | sign-off limits | pass | third route, sign-off |
 | routing layers | signals M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | `make check` |
-| static IR drop | at most 3% per rail | 0.79% (5.6 mV), fed at the M7 pins, 96.6 mW | second route, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass | second route, sign-off |
-| equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | second route, `signoff --only rtl,equiv` |
-| gate-level simulation | every run on both netlists | 24 of 24 | second route, sign-off |
-| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | second route, scripts/pin_match.py |
-| Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 38.2 ps off at SS; every other arc within 2 ps | second route, scripts/liberty_arcs.tcl (open) |
-| scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | second route, scripts/scan_shift.py |
+| static IR drop | at most 3% per rail | 1.19% (8.4 mV), fed at the M7 pins, 102.8 mW | third route, sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass | third route, sign-off |
+| equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | third route, sign-off |
+| gate-level simulation | every run on both netlists | 24 of 24 | third route, sign-off |
+| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the GDS (third route) and the LEF (second route) | scripts/pin_match.py |
+| scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | third route, scripts/scan_shift.py |
 | flat timing of two abutted instances | slack at least 0 | setup +1,105.5 ps, hold +73.0 ps across the seam (func, SS and FF) | second route, scripts/abutted_timing.tcl |
 | control outputs known after reset | none unknown | 0 of 19 | RTL, scripts/xcheck_reset.py |
-| bench on RTL | every run passes | 12 of 12 | second route, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | second route, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | second route, sign-off |
+| Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 38.2 ps off at SS; every other arc within 2 ps | second route, scripts/liberty_arcs.tcl (open) |
+| bench on RTL | every run passes | 12 of 12 | third route, sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | third route, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | third route, sign-off |
 
 RTL freeze is declared at commit 2f80ccc: the RTL has not changed since, and
 the outline above was set from 52% utilization of that RTL's synthesis.
