@@ -86,8 +86,9 @@ Later changes to the architecture get the same review.
      - Lane *k* takes rows (or columns) 2 *m* + *k*, and a corner-turn word
        holds a 2x2 block.
      - the bit-exact runs (|workload|, |pan|, |straddle|, |flat|) at the chosen
-       ``LANES``, and a short unit run at the other value, outside the sign-off
-       bench, which keeps parameters at their defaults
+       ``LANES``, and the top-level smoke harness of tests/unit/top run with
+       ``LANES=2`` on every case, outside the sign-off bench, which keeps
+       parameters at their defaults
    * - DR-8
      - The estimate put ``LANES`` = 2 nearest 50,000 cells, but the bands were
        drawn for one lane, and row 4 then held most of the logic at over 100%
@@ -96,8 +97,10 @@ Later changes to the architecture get the same review.
      - ``LANES`` is set from the first synthesis and the bands are redrawn from
        the synthesized unit areas. The engine sits in the centre of row 3, and
        row 4 keeps the corner turn, the normalizer and the peak unit.
-     - density and congestion maps of the first placed run, recorded in
-       runs/
+     - the first synthesis, which set ``LANES`` = 1, so the one-lane bands
+       stand (runs, first synthesis), and the global-route congestion of the
+       first routed run, with no overflow (runs, first routed run); no density
+       map was recorded
    * - DR-9
      - Clocking the SRAMs early to cover their 50 ps hold needs a lead of about
        30 ps at FF, which grows to about 52 ps at SS and leaves under 30 ps of

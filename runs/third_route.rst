@@ -76,4 +76,6 @@ flop of their chain, whose clock now arrives later than the mean arrival that
 the port budget counts from. A trial repair round on a copy of this database
 (``flow/eco.tcl`` with a 3 ps hold margin and sign-off's parasitics) found 6
 hold endpoints, inserted 10 hold buffers and 1 slew buffer, and routed 22 nets
-again; it was not adopted in this session.
+again. Its detailed routing stood at 108 markers in the first pass when it was
+stopped to free the cores for the recorded sign-off run, so it was not
+adopted, and nothing of it was checked.
