@@ -79,3 +79,15 @@ hold endpoints, inserted 10 hold buffers and 1 slew buffer, and routed 22 nets
 again. Its detailed routing stood at 108 markers in the first pass when it was
 stopped to free the cores for the recorded sign-off run, so it was not
 adopted, and nothing of it was checked.
+
+The project's own checks on this database::
+
+    clock_tree slow: PASS, axil_clk 248.9/49.5 ps, clk 328.0/61.3 ps (insertion/skew, limits 350/80 ps, SPEF)
+    clock_tree fast: PASS, axil_clk 193.7/46.6 ps, clk 235.3/51.2 ps
+    scan_shift: PASS, 8 of 8 chains shift in exactly their length (965 x 7 and 271 flops)
+    pin_match lef: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    pin_match gds: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    slvt_share: PASS, 1218 of 57891 standard cells SLVT (2.1%), limit 35%
+    liberty_arcs: FAIL, worst SS 34.2 ps, TT 26.2 ps, FF 21.7 ps, at SS rising_edge fall of
+                  south_axil_awready to axil_clk: view 557.0 ps, design 522.7 ps early
+                  (early clock to output 34.2 ps, the rest 2.2 ps)

@@ -50,11 +50,11 @@ checks pass; "second route" is the run before it.
 | DRC, LVS | no class of error beyond a stock block's | pass | third route, sign-off |
 | equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | third route, sign-off |
 | gate-level simulation | every run on both netlists | 24 of 24 | third route, sign-off |
-| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the GDS (third route) and the LEF (second route) | scripts/pin_match.py |
+| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | third route, scripts/pin_match.py |
 | scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | third route, scripts/scan_shift.py |
 | flat timing of two abutted instances | slack at least 0 | setup +1,105.5 ps, hold +73.0 ps across the seam (func, SS and FF) | second route, scripts/abutted_timing.tcl |
 | control outputs known after reset | none unknown | 0 of 19 | RTL, scripts/xcheck_reset.py |
-| Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 38.2 ps off at SS; every other arc within 2 ps | second route, scripts/liberty_arcs.tcl (open) |
+| Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 34.2 ps off at SS (26.2 at TT, 21.7 at FF); every other arc within 2.2 ps | third route, scripts/liberty_arcs.tcl (open) |
 | bench on RTL | every run passes | 12 of 12 | third route, sign-off |
 | coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | third route, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | third route, sign-off |
