@@ -85,5 +85,8 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers, DRC and LVS pass
      - 8,255
 
+``signoff.csv`` holds the main figures of the last recorded run and is
+written by ``signoff run --record``.
+
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`.

@@ -88,6 +88,19 @@ The project's own checks on this database::
     pin_match lef: PASS, 118 pairs, largest x offset 0 nm, 0 misses
     pin_match gds: PASS, 118 pairs, largest x offset 0 nm, 0 misses
     slvt_share: PASS, 1218 of 57891 standard cells SLVT (2.1%), limit 35%
+    abutted_timing func slow: PASS, northward setup 1125.0, northward hold 207.0,
+                  southward setup 1092.1, southward hold 322.4 ps (118 seam nets stitched)
+    abutted_timing func fast: PASS, northward setup 1361.1, northward hold 101.7,
+                  southward setup 1407.2, southward hold 157.2 ps
     liberty_arcs: FAIL, worst SS 34.2 ps, TT 26.2 ps, FF 21.7 ps, at SS rising_edge fall of
                   south_axil_awready to axil_clk: view 557.0 ps, design 522.7 ps early
                   (early clock to output 34.2 ps, the rest 2.2 ps)
+
+The abutted run in shift mode was not run.
+
+A second whole run on the same database, ``signoff run
+signoff/motion_estimator.toml -j 12 --record``, passed 26 checks (electrical
+now among them), left slack and clocks open as above, and wrote the main
+figures to ``runs/signoff.csv``, which the record check compares with from
+then on. Its record check failed only on the pending row for the missing
+record, which was then removed.

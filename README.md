@@ -25,8 +25,9 @@ in `signoff/pending` and marked open in the table below.
 
 Figures name the run that made them; the runs are described in
 [runs/index.rst](runs/index.rst). "Third route" is the current flow's routed
-run (the reworked clock tree), judged by a whole `signoff run` in which 25
-checks pass; "second route" is the run before it.
+run (the reworked clock tree), judged by a whole `signoff run --record` in
+which 26 checks pass and slack and clocks stay open; "second route" is the
+run before it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +53,7 @@ checks pass; "second route" is the run before it.
 | gate-level simulation | every run on both netlists | 24 of 24 | third route, sign-off |
 | north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | third route, scripts/pin_match.py |
 | scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | third route, scripts/scan_shift.py |
-| flat timing of two abutted instances | slack at least 0 | setup +1,105.5 ps, hold +73.0 ps across the seam (func, SS and FF) | second route, scripts/abutted_timing.tcl |
+| flat timing of two abutted instances | slack at least 0 | setup +1,092.1 ps, hold +101.7 ps across the seam (func, SS and FF) | third route, scripts/abutted_timing.tcl |
 | control outputs known after reset | none unknown | 0 of 19 | RTL, scripts/xcheck_reset.py |
 | Liberty arcs against extracted timing | within 5 ps | early clock-to-output up to 34.2 ps off at SS (26.2 at TT, 21.7 at FF); every other arc within 2.2 ps | third route, scripts/liberty_arcs.tcl (open) |
 | bench on RTL | every run passes | 12 of 12 | third route, sign-off |
