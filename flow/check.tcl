@@ -63,7 +63,7 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set start [expr {($sized + $macros) / $core_area}]
 set now [expr {($cells + $macros) / $core_area}]
 result utilization [expr {abs($start - $utilization) < 0.005}] \
-  [format "%.1f%% at the floorplan (target %.0f%%), %.1f%% placed" [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $now}]]
+  [format "%.1f%% at the floorplan in the fixed outline (derived for %.0f%%), %.1f%% placed" [expr {100 * $start}] [expr {100 * $utilization}] [expr {100 * $now}]]
 result slvt [expr {$slvt <= $slvt_share_max * $count}] \
   [format "%.1f%% of %d cells (at most %.0f%%)" [expr {100.0 * $slvt / $count}] $count [expr {100 * $slvt_share_max}]]
 

@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 
 swap_scan_flops
 
-# outline from utilization
+# The outline is fixed since the RTL freeze (specification, derived sizes):
+# 3:1 at 52% utilization of the frozen design's cells and the nine SRAMs.
+# The sized cell area is kept for the floorplan check's utilization figure.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,13 +24,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set inset_x [expr {$core_inset_west + $core_inset_east}]
 set inset_y [expr {$core_inset_south + $core_inset_north}]
-set b [expr {$inset_y + $aspect * $inset_x}]
-set die_width [expr {($b + sqrt($b * $b - 4 * $aspect * ($inset_x * $inset_y - $core_area))) / (2 * $aspect)}]
-set die_width [expr {ceil($die_width / $die_step) * $die_step}]
-set die_height [expr {$aspect * $die_width}]
 set core_x0 $core_inset_west
 set core_y0 $core_inset_south
 set sites [expr {int(floor(($die_width - $inset_x) / $site_width + 1e-6))}]

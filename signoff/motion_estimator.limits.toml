@@ -89,3 +89,15 @@ max = 6500
 [[goal]]
 figure = "bench_max_frame_cycles"
 max = 384000
+
+# outline, fixed at RTL freeze: 3:1, long edges west and east, 52% utilization
+# of the frozen RTL's placed cells and the nine SRAMs (136.8 um x 410.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 56150
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 2.98
+max = 3.02

@@ -1,3 +1,7 @@
+# outline, fixed at the RTL freeze (die area at most 56,150 um2, height over width 2.98 to 3.02)
+set die_width 136.800
+set die_height 410.400
+# the utilization and aspect that the outline was derived from, checked by make check
 set utilization 0.52
 set aspect 3.0
 set row_height 0.270
