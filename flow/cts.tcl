@@ -120,7 +120,9 @@ detailed_placement
 
 # Sinks that the builder left on a branch net, beside its buffers and farther
 # than a cluster from its driver, see the long branch wire: they get a buffer
-# of their own at their centre.
+# of their own at their centre. A sink on a net that feeds the tree's own
+# buffers or gates sees that net's slew, set for a long wire, wherever it
+# stands (73.6 ps at TT on such a pin in the third routed run): it gets one too.
 set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
 set delay_count 0
 foreach net [$block getNets] {
@@ -128,16 +130,26 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![is_repeater $driver] || [clock_source $net] ni [dict keys $cts_trunks]} continue
   lassign [location $driver] driver_x driver_y
   set sinks {}
+  set near {}
   set branch 0
+  set feeds_tree 0
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
     set inst [$load getInst]
     lassign [location $inst] x y
     if {[is_repeater $inst] || [string match ICG* [[$inst getMaster] getName]]} {
       set branch 1
+      if {![string match clkload* [$inst getName]]} {
+        set feeds_tree 1
+      }
     } elseif {[[$load getMTerm] getName] eq "CLK" && abs($x - $driver_x) + abs($y - $driver_y) > $cts_cluster_diameter * $dbu} {
       lappend sinks $load
+    } elseif {[[$load getMTerm] getName] eq "CLK"} {
+      lappend near $load
     }
+  }
+  if {$feeds_tree} {
+    lappend sinks {*}$near
   }
   if {!$branch || ![llength $sinks]} continue
   set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
@@ -204,9 +216,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
 puts "cts: $delay_count delay buffers"
 
 # port budgets follow the tree
+# (read again once the wires are estimated, so that the reference pin has the mean arrival)
 set ::clock_tree_built 1
-read_mode func
 estimate_parasitics -placement
+read_mode func
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 

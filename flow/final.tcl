@@ -31,6 +31,9 @@ save_stage final
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
+# The report times the extracted wires, with the budgets' reference pin chosen on them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_mode func
 report_stage final

@@ -11,8 +11,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
-# repair on global-route parasitics, then route the changed nets again
+# repair on global-route parasitics, then route the changed nets again. The
+# constraints are read again once the wires are estimated: the port budgets'
+# reference pin is the register at the mean clock arrival, and chosen before
+# that it missed the mean by enough to hide two port hold misses of -14.4 ps
+# (third routed run).
 estimate_parasitics -global_routing
+read_mode func
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
@@ -26,4 +31,5 @@ global_connect
 
 save_stage route
 estimate_parasitics -global_routing
+read_mode func
 report_stage route
