@@ -28,7 +28,8 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco.odb
+gds: $(BUILD)/eco.gds
 
 # A stage redoes its work when the content of its inputs changes. Each stamp
 # holds their checksums and is rewritten only when these differ.
@@ -84,33 +85,30 @@ $(STAMPS)/final: $(BUILD)/route.odb flow/final.tcl $(COMMON) FORCE
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1
 
-# A repair round on the routed database, timed with sign-off's own parasitics
-# of the final run. It writes eco.odb beside final.odb and leaves the rest as is.
-ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
-$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef \
-    constraints/func.sdc $(COMMON) FORCE
+# The scripted ECO stage: a repair round on the final database, timed with its
+# extraction. Its database, netlist, SPEF and GDS are the ones signed off.
+$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl \
+    constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
 	head -1 $(BUILD)/reports/eco.rpt
-
-eco: $(BUILD)/eco.odb
 
 # the technology file finds its LEFs from the DEF's folder
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-$(BUILD)/final.gds: $(BUILD)/final.odb
+$(BUILD)/eco.gds: $(BUILD)/eco.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
 	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/eco.def \
 	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1
 
 # hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
-views: $(BUILD)/final.gds
+views: $(BUILD)/eco.gds
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(LOGS)/views_slews_$$corner.log 2>&1; \
 	  VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1; \
@@ -118,7 +116,7 @@ views: $(BUILD)/final.gds
 	ls $(BUILD)/views
 
 # the routed layout's picture for the README
-picture: $(BUILD)/final.gds
+picture: $(BUILD)/eco.gds
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160
 
 # floorplan and scan targets on the placed design
@@ -142,14 +140,14 @@ count:
 # The sign-off command, then the project's own checks of the targets that it
 # does not measure. Every check runs, and the target fails if any of them did.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/eco.gds views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	python3 scripts/slvt_share.py $(BUILD)/final.odb || status=1; \
+	python3 scripts/slvt_share.py $(BUILD)/eco.odb || status=1; \
 	python3 scripts/pin_match.py lef $(BUILD)/views/$(DESIGN).lef || status=1; \
-	$(PYTHON_EXE) scripts/pin_match.py gds $(BUILD)/final.gds --layer-map $(BUILD)/klayout.lyt || status=1; \
-	scripts/clock_tree.tcl $(BUILD)/final.odb slow constraints/func.sdc $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
-	scripts/clock_tree.tcl $(BUILD)/final.odb fast constraints/func.sdc $(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	$(PYTHON_EXE) scripts/pin_match.py gds $(BUILD)/eco.gds --layer-map $(BUILD)/klayout.lyt || status=1; \
+	scripts/clock_tree.tcl $(BUILD)/eco.odb slow constraints/func.sdc $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
+	scripts/clock_tree.tcl $(BUILD)/eco.odb fast constraints/func.sdc $(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	python3 scripts/xcheck_reset.py || status=1; \
 	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/layout/final.v || status=1; \
 	for mode in func shift; do \

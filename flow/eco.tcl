@@ -1,19 +1,24 @@
 source flow/setup.tcl
 source flow/reports.tcl
 
-# a repair round on the final database, timed with sign-off's own parasitics
+# The scripted ECO stage: a repair round on the routed and filled database,
+# timed with the final stage's extraction. Only new and resized cells move,
+# and only the nets whose pins changed or moved are routed again.
 open_stage final
 set ::clock_tree_built 1
-read_mode func
 set_dont_use [get_lib_cells [lmap pattern $place_dont_use {string cat */ $pattern}]]
+read_spef $build_dir/final.spef
+read_mode func
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 set block [ord::get_db_block]
+
+puts "eco: before the round"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 set pins [dict create]
 foreach net [$block getNets] {
@@ -25,14 +30,35 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# shift mode, with the test register left free as in the clock tree stage
+read_mode shift
+unset_case_analysis [get_pins -of_objects [get_nets test_mode_q] -filter "direction == output"]
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+read_mode func
+
+# Cells that kept their master and place are locked while the new ones are legalized.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
 detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # nets whose pins changed or moved lose their wires and are routed again
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
       dict set changed [[$iterm getNet] getName] 1
@@ -45,15 +71,30 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+set new_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "eco: $new_cells cells added, [dict size $changed] nets routed again"
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not touched. Then every signal wire is destroyed and routed again
+# along the kept guides.
+if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed routing stopped ($message); every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+check_antennas
+
 set fillers {}
 foreach vt $vts {
   foreach cell $fill_cells {
@@ -62,7 +103,21 @@ foreach vt $vts {
 }
 filler_placement $fillers
 global_connect
+check_placement -verbose
+
+# as in the final stage: no net shares its name with an instance
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
 
 save_stage eco
 write_def $build_dir/eco.def
+write_verilog $build_dir/eco.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+read_mode func
 report_stage eco

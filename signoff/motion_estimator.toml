@@ -5,8 +5,8 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/motion_estimator/synth.v"
-odb = "build/motion_estimator/final.odb"
-gds = "build/motion_estimator/final.gds"
+odb = "build/motion_estimator/eco.odb"
+gds = "build/motion_estimator/eco.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -46,3 +46,72 @@ scheme = "other"
 from = ["reset_n", "south_axil_reset_n"]
 modes = ["shift"]
 reason = "test mode passes both resets from their pins to the logic, past the synchronizers, and the tester holds them through shift"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "openroad -no_init -exit tests/faults/slvt_swap.tcl"
+command = "python3 scripts/slvt_share.py build/motion_estimator/eco.odb"
+says = "standard cells SLVT (100.0%), limit 35%"
+release = true
+needs = ["build/motion_estimator/eco.odb"]
+
+[[fault]]
+name = "north_pin_moved_in_lef"
+build = "python3 tests/faults/move_pin.py lef build/motion_estimator/views/motion_estimator.lef north_frame_sync 0.048"
+command = "python3 scripts/pin_match.py lef build/motion_estimator/views/motion_estimator.lef"
+says = "pin_match lef: FAIL, 118 pairs, largest x offset 48 nm, 1 misses"
+release = true
+
+[[fault]]
+name = "north_pin_moved_in_gds"
+build = "$PYTHON_EXE tests/faults/move_pin.py gds build/motion_estimator/eco.gds north_frame_sync 0.048"
+command = "$PYTHON_EXE scripts/pin_match.py gds build/motion_estimator/eco.gds --layer-map build/motion_estimator/klayout.lyt"
+says = "pin_match gds: FAIL, 118 pairs, largest x offset 48 nm, 1 misses"
+release = true
+needs = ["build/motion_estimator/eco.gds"]
+
+[[fault]]
+name = "resistive_clock_root"
+build = "python3 tests/faults/spef_resistance.py build/signoff/motion_estimator/parasitics/SS.spef clk 10000"
+command = "scripts/clock_tree.tcl build/motion_estimator/eco.odb slow constraints/func.sdc build/signoff/motion_estimator/parasitics/SS.spef"
+says = "clock_tree slow: FAIL"
+release = true
+needs = ["build/motion_estimator/eco.odb", "build/signoff/motion_estimator/parasitics/SS.spef"]
+
+[[fault]]
+name = "unreset_write_hold"
+patch = "tests/faults/unreset_write_hold.patch"
+command = "python3 scripts/xcheck_reset.py"
+says = "xcheck_reset: FAIL, 1 of 19 control outputs unknown"
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/tie_scan_enable.py build/signoff/motion_estimator/layout/final.v"
+command = "python3 scripts/scan_shift.py build/signoff/motion_estimator/layout/final.v"
+says = "scan_shift: FAIL, 7 of 8 chains shift in exactly their length"
+release = true
+needs = ["build/signoff/motion_estimator/layout/final.v"]
+
+[[fault]]
+name = "resistive_frame_sync_seam"
+build = "python3 tests/faults/spef_resistance.py build/signoff/motion_estimator/parasitics/SS.spef north_frame_sync 1000000"
+command = "scripts/abutted_timing.tcl build/signoff/motion_estimator/layout/final.v slow build/signoff/motion_estimator/parasitics/SS.spef func"
+says = "abutted_timing func slow: FAIL"
+release = true
+needs = ["build/signoff/motion_estimator/layout/final.v", "build/signoff/motion_estimator/parasitics/SS.spef"]
+
+# make keeps the placed database as it is, so that no stage is redone in the copy
+[[fault]]
+name = "north_pin_moved_in_placement"
+build = "openroad -no_init -exit tests/faults/move_pin_db.tcl"
+command = "make check THREADS=4 -o build/motion_estimator/place.odb"
+says = "check: 1 misses"
+needs = ["build/motion_estimator/place.odb"]
+
+[[fault]]
+name = "slow_setup_arc"
+build = "python3 tests/faults/shift_arc.py build/motion_estimator/views/motion_estimator_SS.lib pyr_tlast setup_rising rise_constraint 50"
+command = "scripts/liberty_arcs.tcl build/motion_estimator/views/motion_estimator.v build/motion_estimator/views/motion_estimator.spef constraints/func.sdc build/motion_estimator/views/motion_estimator_SS.lib build/motion_estimator/views/motion_estimator_TT.lib build/motion_estimator/views/motion_estimator_FF.lib"
+says = "liberty_arcs: FAIL, worst"
+release = true
+needs = ["build/motion_estimator/views/motion_estimator.v", "build/motion_estimator/views/motion_estimator.spef"]
