@@ -52,6 +52,16 @@ foreach file [list $netlist $spef] {
   }
 }
 
+# names that hold a '/' are rewritten in copies of both files (scripts/flat_names.py)
+file mkdir $work
+if {[catch {exec python3 [file join [file dirname [info script]] flat_names.py] $netlist $spef \
+    $work/block.v $work/block.spef} message]} {
+  fail "flat_names.py: $message"
+}
+puts $message
+set netlist $work/block.v
+set spef $work/block.spef
+
 # ports of the macro, from the netlist
 set file [open $netlist]
 set text [read $file]
@@ -139,6 +149,7 @@ dict for {name entry} $ports {
 set halves {}
 set names {}
 set header {}
+set divider /
 set file [open $spef]
 set section header
 set current ""
@@ -177,10 +188,21 @@ while {[gets $file line] >= 0} {
   } elseif {$section eq "map" && [regexp {^\*\d+$} $first]} {
     dict set names $first [lindex $words 1]
   } elseif {$section eq "header" && [llength $words]} {
+    if {$first eq "*DIVIDER"} {
+      set divider [lindex $words 1]
+    }
     lappend header [expr {$first eq "*DESIGN" ? "*DESIGN \"abutted_pair\"" : $line}]
   }
 }
 close $file
+
+# The seam file keeps the block file's divider. A flat instance name that
+# holds a '/' (u_column_slice/wire1644) has it escaped, so that it stays one
+# name below the instance; otherwise the reader drops its parasitics.
+proc below {side name} {
+  global divider
+  return $side$divider[regsub -all {([^\\])/} $name {\1\\/}]
+}
 
 proc seam_node {token side reference port seam names offset own} {
   if {[string map {\\ {}} $token] eq $port} {
@@ -193,9 +215,9 @@ proc seam_node {token side reference port seam names offset own} {
     return ""
   }
   if {[regexp {^(\*\d+):(\S+)$} $token -> instance pin] && [dict exists $names $instance]} {
-    return $side/[dict get $names $instance]:$pin
+    return [below $side [dict get $names $instance]]:$pin
   }
-  return $side/$token
+  return [below $side $token]
 }
 
 set merged {}
@@ -285,7 +307,15 @@ if {[catch {
   link_design abutted_pair
   read_spef -path u_lower $spef
   read_spef -path u_upper $spef
+  # a seam node that the reader can't find would leave its wire out unseen
+  sta::redirect_string_begin
   read_spef $seam_spef
+  set spef_log [sta::redirect_string_end]
+  foreach line [split $spef_log \n] {
+    if {[string match "*not found*" $line]} {
+      error "$seam_spef: $line"
+    }
+  }
 
   # clocks as in the block constraints, one source for both instances
   if {$mode eq "func"} {
@@ -356,7 +386,8 @@ if {[catch {
         error "no $check path runs $direction across the seam"
       }
       puts [format "%s %s: worst slack %.1f ps, %s to %s" $direction $check $worst \
-        [get_full_name [get_property $worst_path startpoint]] [get_full_name [get_property $worst_path endpoint]]]
+        [string map {_sl_ /} [get_full_name [get_property $worst_path startpoint]]] \
+        [string map {_sl_ /} [get_full_name [get_property $worst_path endpoint]]]]
       if {$worst < 0} {
         set verdict FAIL
       }
