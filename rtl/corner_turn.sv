@@ -425,9 +425,15 @@ module corner_turn #(
   assign turn_b_wdata = pack_word;
   assign reference_wdata = pack_word;
 
+  // Every flop, rst included, starts at random, so the checks wait for the
+  // first cycle in reset. An assertion's action records that cycle, so that
+  // synthesis, which skips assertions, builds no flop for it.
+  logic reset_seen = 1'b0;
+
   // port conflicts the schedule rules out
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    assert (reset_seen || !rst) else reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
       assert (!(write_word && write_memory == MEMORY_A && read_a))
         else $error("corner-turn A written and read in one cycle");
       assert (!(write_word && write_memory == MEMORY_B && read_b))

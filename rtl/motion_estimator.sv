@@ -666,8 +666,14 @@ module motion_estimator #(
     end
   end
 
+  // Every flop, rst included, starts at random, so the checks wait for the
+  // first cycle in reset. An assertion's action records that cycle, so that
+  // synthesis, which skips assertions, builds no flop for it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    assert (reset_seen || !rst) else reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
       assert (!(engine_in_valid && engine_idle != 5'd0 && engine_idle < 5'd16))
         else $error("engine input resumes after a gap of %0d cycles", engine_idle);
       assert (!(window_valid && stream_valid))

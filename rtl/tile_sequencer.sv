@@ -540,8 +540,14 @@ module tile_sequencer #(
     end
   end
 
+  // Every flop, rst included, starts at random, so the checks wait for the
+  // first cycle in reset. An assertion's action records that cycle, so that
+  // synthesis, which skips assertions, builds no flop for it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    assert (reset_seen || !rst) else reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
       assert (!child_waiting || child_gap <= 6'(CHILD_LIMIT))
         else $error("child tile starts %0d cycles after its parent's last inverse sample", child_gap);
       assert (!(fetch_timing && window_valid && window_count == 10'd0) || fetch_wait == 5'(FETCH_LATENCY))

@@ -86,8 +86,14 @@ module vector_out (
   assign vec_tdata = data_q;
   assign vec_tlast = last_q;
 
+  // Every flop, rst included, starts at random, so the checks wait for the
+  // first cycle in reset. An assertion's action records that cycle, so that
+  // synthesis, which skips assertions, builds no flop for it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    assert (reset_seen || !rst) else reset_seen <= 1'b1;
+    if (reset_seen && !rst) begin
       assert (!(push && count == 3'(DEPTH))) else $error("record pushed into a full vector queue");
     end
   end
