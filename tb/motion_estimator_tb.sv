@@ -189,7 +189,7 @@ module motion_estimator_tb;
   logic [67:0] beat_memory [BEAT_DEPTH];
   logic [31:0] expected_records [RECORD_DEPTH];
   logic [31:0] count_memory [2];
-  logic [15:0] case_thresholds [2];
+  logic [15:0] case_thresholds [3];
   int beat_total = 0;
   int record_total = 0;
   int expected_total = 0;
@@ -317,8 +317,8 @@ module motion_estimator_tb;
     end
     count_memory[0] = 0;
     count_memory[1] = 0;
-    case_thresholds[0] = 0;
-    case_thresholds[1] = 0;
+    foreach (case_thresholds[i])
+      case_thresholds[i] = 0;
   end
 
   // clocks
@@ -1150,12 +1150,12 @@ module motion_estimator_tb;
 
   task automatic test_flat();
     int last_start;
-    int failed_before;
+    int failed_through;
     run_case("flat");
     if (failed_in_run == 0)
       fail("the flat case failed no tile");
     check_registers();
-    failed_before = failed_in_run;
+    failed_through = failed_in_run;
 
     // every tile under the highest threshold
     write_check(local_address(THRESHOLD_OFFSET), 32'h7FFF, 4'hF, OKAY);
@@ -1167,8 +1167,8 @@ module motion_estimator_tb;
     set_watchdog(1, 1);
     stream_beats(last_start, FRAME_BEATS);
     wait_estimations(case_good_count);
-    if (failed_in_run - failed_before != TILES)
-      fail($sformatf("%0d of %0d tiles failed at threshold 0x7FFF", failed_in_run - failed_before, TILES));
+    if (failed_in_run - failed_through != TILES)
+      fail($sformatf("%0d of %0d tiles failed at threshold 0x7FFF", failed_in_run - failed_through, TILES));
     check_registers();
   endtask
 
@@ -1189,28 +1189,30 @@ module motion_estimator_tb;
   endtask
 
   task automatic test_threshold_edge();
-    int failed_first;
+    int failed_through [1:2];
     load_case("threshold_edge");
-    load_thresholds("threshold_edge", 2);
+    load_thresholds("threshold_edge", 3);
     write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[0]}, 4'hF, OKAY);
     read_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[0]}, 32'hFFFFFFFF, OKAY, "PEAK_THRESHOLD");
     set_watchdog(case_good_count - 1, beat_total / FRAME_BEATS + 1);
+
+    // each estimation takes the next threshold, written while the one before runs
     fork
       stream_beats(0, beat_total);
-      begin
-        wait (estimations_started == 1);
+      for (int run = 1; run < 3; run++) begin
+        wait (estimations_started == run);
         clk_cycles(2 * FOLLOW_CYCLES);
-        write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[1]}, 4'hF, OKAY);
-        wait (estimations_done == 1);
-        failed_first = failed_in_run;
+        write_check(local_address(THRESHOLD_OFFSET), {16'h0000, case_thresholds[run]}, 4'hF, OKAY);
+        wait (estimations_done == run);
+        failed_through[run] = failed_in_run;
       end
     join
     wait_estimations(case_good_count - 1);
     if (records_seen != record_total)
       fail($sformatf("%0d records, the case has %0d", records_seen, record_total));
-    if (failed_in_run - failed_first <= failed_first)
-      fail($sformatf("%0d tiles failed at threshold %0d and %0d at %0d, expected more at the higher one", failed_first,
-                     case_thresholds[0], failed_in_run - failed_first, case_thresholds[1]));
+    if (failed_through[2] - failed_through[1] <= failed_through[1])
+      fail($sformatf("%0d tiles failed at threshold %0d and %0d at %0d, expected more at the higher one", failed_through[1],
+                     case_thresholds[0], failed_through[2] - failed_through[1], case_thresholds[1]));
     check_registers();
   endtask
 

@@ -7,14 +7,18 @@ import numpy
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
-from model.estimator import DEFAULT_THRESHOLD, estimate, estimate_stream
+from model.estimator import DEFAULT_THRESHOLD, estimate, estimate_stream, windowed_tile
+from model.layout import load
+from model.numerics import cross_power_detail, fft32
 from model.pyramid import build_pyramid, frame_beats
+from model.transform import columns_pass, rows_pass
 
 CASES = os.path.dirname(os.path.abspath(__file__))
 SCENE_SIZE = 256
 CROP = 64
 FAINT_LEVELS = 3
 FAINT_THRESHOLD = 0
+TIE_SEED = 5
 
 
 # scene
@@ -218,22 +222,54 @@ def centre_pixels():
     return build_pyramid(level0)
 
 
+def tie_frame(frame):
+    generator = numpy.random.default_rng(TIE_SEED)
+    level2 = numpy.clip(numpy.array(frame[2]) + generator.integers(-3, 4, (32, 32)), 0, 255)
+    return build_pyramid([[int(level2[row // 4][column // 4]) for column in range(128)] for row in range(128)])
+
+
+# bins of tile 0 whose real part the normalizer rounds from exactly half an LSB, at e = 15
+def rounding_ties(reference, current):
+    reference_spectrum = columns_pass(rows_pass(windowed_tile(reference[2], 0, 0)))
+    current_rows = rows_pass(windowed_tile(current[2], 0, 0))
+    ties = 0
+    for p in range(32):
+        column = fft32([load(current_rows, y, p) for y in range(32)])
+        for q in range(32):
+            detail = cross_power_detail(load(reference_spectrum, p, q), column[q])
+            if detail.e == 15 and (detail.xr * detail.y14) % (1 << 14) == 1 << 13:
+                ties += 1
+    return ties
+
+
 def threshold_edge_case():
     frame = centre_pixels()
     results = estimate(frame, frame)
     heights = sorted(result.peak.value for result in results)
     fine = [result.peak.value for result in results if result.tile.level == 0]
     median = heights[len(heights) // 2]
-    thresholds = [median, median + 1]
-    runs = write_case("threshold_edge", 3 * frame_beats(frame), """
-Three identical frames (zero motion). Each level-0 tile holds one bright pixel at its centre on black, of brightness 8c
-(255 for c = 32) with c = 1 to 32 in tile order, then 1 to 17. Its spectrum is then +-c in every bin, the cross power
-c * c, and the peak height is exactly that one normalized magnitude (%d to %d), so every level-0 peak rests on the
-reciprocal root to the last LSB. The first estimation runs with the peak threshold at the median peak height, %d, the
-second at %d. The vectors are all zero.
-""" % (min(fine), max(fine), thresholds[0], thresholds[1]), thresholds)
+
+    tie = tie_frame(frame)
+    ties = rounding_ties(frame, tie)
+    tie_peak = estimate(frame, tie)[0].peak.value
+    if ties == 0:
+        raise ValueError("no rounding tie in the cross power of tile 0")
+
+    thresholds = [median, median + 1, tie_peak + 1]
+    runs = write_case("threshold_edge", 3 * frame_beats(frame) + frame_beats(tie), """
+Three identical frames (zero motion), then a fourth. Each level-0 tile of the first three holds one bright pixel at its
+centre on black, of brightness 8c (255 for c = 32) with c = 1 to 32 in tile order, then 1 to 17. Its spectrum is then +-c
+in every bin, the cross power c * c, and the peak height is exactly that one normalized magnitude (%d to %d), so every
+level-0 peak rests on the reciprocal root to the last LSB. The first estimation runs with the peak threshold at the
+median peak height, %d, the second at %d. Their vectors are all zero.
+The fourth frame is the level-2 image of the third plus noise of -3 to +3 (seed %d), drawn in 4x4 blocks at level 0.
+In the third estimation, %d bins of tile 0's cross power have a real part that the normalizer rounds from exactly half
+an LSB (e = 15), and the peak height of tile 0 is %d. The threshold is %d, so tile 0 fails by one LSB, as do the others.
+""" % (min(fine), max(fine), thresholds[0], thresholds[1], TIE_SEED, ties, tie_peak, thresholds[2]), thresholds)
     if [result.failed for result in runs[0]] == [result.failed for result in runs[1]]:
         raise ValueError("the two thresholds fail the same tiles")
+    if not runs[2][0].failed:
+        raise ValueError("tile 0 of the fourth frame passes its threshold")
 
 
 def main():
