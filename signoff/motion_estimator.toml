@@ -72,11 +72,11 @@ needs = ["build/motion_estimator/eco.gds"]
 
 [[fault]]
 name = "resistive_clock_root"
-build = "python3 tests/faults/spef_resistance.py build/signoff/motion_estimator/parasitics/SS.spef clk 10000"
-command = "scripts/clock_tree.tcl build/motion_estimator/eco.odb slow constraints/func.sdc build/signoff/motion_estimator/parasitics/SS.spef"
+build = "python3 tests/faults/spef_resistance.py build/motion_estimator/eco.spef clk 30000"
+command = "scripts/clock_tree.tcl build/motion_estimator/eco.odb slow constraints/func.sdc build/motion_estimator/eco.spef"
 says = "clock_tree slow: FAIL"
 release = true
-needs = ["build/motion_estimator/eco.odb", "build/signoff/motion_estimator/parasitics/SS.spef"]
+needs = ["build/motion_estimator/eco.odb", "build/motion_estimator/eco.spef"]
 
 [[fault]]
 name = "unreset_write_hold"
@@ -86,19 +86,19 @@ says = "xcheck_reset: FAIL, 1 of 19 control outputs unknown"
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/tie_scan_enable.py build/signoff/motion_estimator/layout/final.v"
-command = "python3 scripts/scan_shift.py build/signoff/motion_estimator/layout/final.v"
+build = "python3 tests/faults/tie_scan_enable.py build/motion_estimator/eco.v"
+command = "python3 scripts/scan_shift.py build/motion_estimator/eco.v"
 says = "scan_shift: FAIL, 7 of 8 chains shift in exactly their length"
 release = true
-needs = ["build/signoff/motion_estimator/layout/final.v"]
+needs = ["build/motion_estimator/eco.v"]
 
 [[fault]]
 name = "resistive_frame_sync_seam"
-build = "python3 tests/faults/spef_resistance.py build/signoff/motion_estimator/parasitics/SS.spef north_frame_sync 1000000"
-command = "scripts/abutted_timing.tcl build/signoff/motion_estimator/layout/final.v slow build/signoff/motion_estimator/parasitics/SS.spef func"
+build = "python3 tests/faults/spef_resistance.py build/motion_estimator/eco.spef north_frame_sync 1000000"
+command = "scripts/abutted_timing.tcl build/motion_estimator/eco.v slow build/motion_estimator/eco.spef func"
 says = "abutted_timing func slow: FAIL"
 release = true
-needs = ["build/signoff/motion_estimator/layout/final.v", "build/signoff/motion_estimator/parasitics/SS.spef"]
+needs = ["build/motion_estimator/eco.v", "build/motion_estimator/eco.spef"]
 
 # make keeps the placed database as it is, so that no stage is redone in the copy
 [[fault]]
