@@ -101,7 +101,7 @@ if {$corner eq "SS"} {
       lappend kept $line
     }
   }
-  if {[lsort $obstructed] ne {M1 M2 M3 M4 M5 M6 M7} || [lsort -unique $supply_layers] ne {M7}} {
+  if {[lsort -unique $obstructed] ne {M1 M2 M3 M4 M5 M6 M7} || [lsort -unique $supply_layers] ne {M7}} {
     error "$lef_file: obstructions on $obstructed, supply pins on [lsort -unique $supply_layers]"
   }
   set channel [open $lef_file w]
@@ -132,9 +132,9 @@ foreach line $lines {
   } elseif {[regexp {^\s*pin\("(.*)"\)} $line -> pin]} {
     set direction ""
   } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
-  } elseif {$pin ne "" && $direction eq "output" && [regexp {^\s*capacitance : } $line]} {
-    lappend outputs $pin
-  } elseif {[regexp {^\s*index_1\("(.*)"\);} $line -> index] && $pin in $outputs} {
+  } elseif {$pin ne "" && $direction eq "output" && [regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
+    dict set outputs $pin $capacitance
+  } elseif {[regexp {^\s*index_1\("(.*)"\);} $line -> index] && [dict exists $outputs $pin]} {
     set index [lmap value [split $index ,] {string trim $value}]
     if {![info exists loads]} {
       set loads $index
@@ -144,39 +144,64 @@ foreach line $lines {
   }
 }
 
-# Each point is timed as write_timing_model times the late one: a load set on a
-# port drops that net's parasitics, so the point is the whole load on the driver.
-# The incremental update misses some of these changes, so every delay is redone.
-set measured {}
+# The early table is the late one less the gap between late and early paths,
+# timed at each load of the index with the wire as extracted. A table's load is
+# the whole load on the pin, its own capacitance included. A load set after the
+# parasitics drops the net's annotation, so they are read again at each point.
+set gaps {}
 foreach load $loads {
-  set_load $load [all_outputs]
-  sta::delays_invalid
-  foreach name $outputs {
+  dict for {name capacitance} $outputs {
+    set_load [expr {max(0.0, $load - $capacitance)}] [get_ports $name]
+  }
+  read_spef $build_dir/eco.spef
+  dict for {name capacitance} $outputs {
+    if {$load < $capacitance} continue
     set port [get_ports $name]
     foreach edge {rise fall} {
-      foreach path_end [find_timing_paths -${edge}_to $port -path_delay min -group_path_count 1000 -endpoint_path_count 1000] {
-        set path [$path_end path]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
-        set clock [sta::find_clock $clock]
-        set related [get_full_name [lindex [get_property $clock sources] 0]]
-        set type [expr {$mark eq "^" ? "rising_edge" : "falling_edge"}]
-        set delay [expr {([$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e12}]
-        set key [list $name $related $type $edge]
-        if {![dict exists $measured $key $load] || $delay < [lindex [dict get $measured $key $load] 0]} {
-          dict set measured $key $load [list $delay [get_property $port slew_min_$edge]]
+      set times {}
+      foreach side {min max} {
+        foreach path_end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1000] {
+          set path [$path_end path]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+          set clock [sta::find_clock $clock]
+          set related [get_full_name [lindex [get_property $clock sources] 0]]
+          set type [expr {$mark eq "^" ? "rising_edge" : "falling_edge"}]
+          set delay [expr {([$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]) * 1e12}]
+          set key [list $name $related $type $edge]
+          if {![dict exists $times $key $side] || [tcl::mathfunc::$side $delay [dict get $times $key $side]] != [dict get $times $key $side]} {
+            dict set times $key $side $delay
+          }
         }
+      }
+      set slew_gap [expr {[get_property $port slew_max_$edge] - [get_property $port slew_min_$edge]}]
+      dict for {key sides} $times {
+        if {[dict size $sides] != 2} {
+          error "[join $key]: no [expr {[dict exists $sides min] ? "late" : "early"}] path at $load fF"
+        }
+        dict set gaps $key $load [list [expr {[dict get $sides max] - [dict get $sides min]}] $slew_gap]
       }
     }
   }
 }
 
-proc early_table {key quantity} {
-  global measured loads
-  if {![dict exists $measured $key] || [dict size [dict get $measured $key]] != [llength $loads]} {
+# points below the pin's own capacitance take the gap of the first point above it
+proc early_values {key quantity values} {
+  global gaps loads
+  if {![dict exists $gaps $key]} {
     error "no early path for the arc [join $key]"
   }
   set column [expr {$quantity eq "delay" ? 0 : 1}]
-  return [join [lmap load $loads {format %.5f [lindex [dict get $measured $key $load] $column]}] ,]
+  set measured [dict get $gaps $key]
+  set first [lindex [dict keys $measured] 0]
+  set early {}
+  foreach load $loads value [split $values ,] {
+    if {![dict exists $measured $load]} {
+      set load $first
+    }
+    set gap [lindex [dict get $measured $load] $column]
+    lappend early [format %.5f [expr {$value - $gap}]]
+  }
+  return [join $early ,]
 }
 
 set early {}
@@ -196,10 +221,10 @@ foreach line $lines {
   } elseif {[regexp {^\s*related_pin : "(.*)";} $line -> related]} {
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-  } elseif {$type in {rising_edge falling_edge} && [regexp {^(\s*)values\(} $line -> indent]} {
+  } elseif {$type in {rising_edge falling_edge} && [regexp {^(\s*)values\("(.*)"\)} $line -> indent values]} {
     set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
     set quantity [expr {[string match cell_* $table] ? "delay" : "slew"}]
-    set line "${indent}values(\"[early_table [list $pin $related $type $edge] $quantity]\");"
+    set line "${indent}values(\"[early_values [list $pin $related $type $edge] $quantity $values]\");"
   }
   lappend early $line
 }

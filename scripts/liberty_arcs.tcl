@@ -2,7 +2,7 @@
 # sta takes no script arguments, so they travel in the environment \
 CHECK_ARGS=$(printf '%s\n' "$@") exec sta -no_init -no_splash -exit "$0"
 
-set usage "usage: scripts/liberty_arcs.tcl \[-v\] NETLIST SPEF SDC LIBERTY_SS LIBERTY_TT LIBERTY_FF"
+set usage "usage: scripts/liberty_arcs.tcl \[-v\] NETLIST SPEF SDC LIBERTY_SS LIBERTY_TT LIBERTY_FF (each beside its early view NAME_early.lib)"
 set limit_ps 5.0
 set corners {SS TT FF}
 
@@ -264,7 +264,7 @@ proc table_value {table point} {
   return [interpolate [lindex $indices 0] $column [lindex $coordinates 0]]
 }
 
-# one view a corner
+# a late and an early view a corner
 set views {}
 foreach file [lrange $arguments 3 end] {
   if {[catch {read_view $file} view]} {
@@ -276,8 +276,20 @@ foreach file [lrange $arguments 3 end] {
   if {[dict exists $views $tag]} {
     fail "$file and [dict get $views $tag file] are both corner $tag"
   }
+  set early_file [file rootname $file]_early.lib
+  if {![file readable $early_file]} {
+    fail "can't read the early view $early_file"
+  }
+  if {[catch {read_view $early_file} early]} {
+    fail "$early_file: can't parse: $early"
+  }
+  if {[lindex $early 0] ne "[lindex $view 0]_early" || [lindex $early 1] ne [lindex $view 1]} {
+    fail "$early_file: library [lindex $early 0], cell [lindex $early 1], not [lindex $view 0]_early, [lindex $view 1]"
+  }
   dict set views $tag file $file
   dict set views $tag view $view
+  dict set views $tag early_file $early_file
+  dict set views $tag early $early
 }
 foreach tag $corners {
   if {![dict exists $views $tag]} {
@@ -325,7 +337,9 @@ if {![info exists ::env(CHECK_CORNER)]} {
 
 set corner $::env(CHECK_CORNER)
 lassign [dict get $views $corner view] library top view_pins view_arcs
+lassign [dict get $views $corner early] - - early_pins early_arcs
 puts "liberty_arcs $corner: [dict get $views $corner file], cell $top, [dict size $view_pins] pins, [dict size $view_arcs] arcs"
+puts "liberty_arcs $corner: [dict get $views $corner early_file], [dict size $early_pins] pins, [dict size $early_arcs] arcs"
 
 # the corner's cells in the netlist's flavours, and the typical-only SRAM views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -569,6 +583,10 @@ foreach name [dict keys $view_pins] {
 if {[llength $supplies]} {
   puts "  note: pins [join $supplies {, }] of the view have no arc and are not ports of the netlist"
 }
+# the early view differs only in its clock-to-output tables
+if {$early_pins ne $view_pins} {
+  lappend misses "the pins of the early view differ from those of the late view"
+}
 lappend misses {*}$unexpected
 
 # clock names become the view's related pins
@@ -600,10 +618,12 @@ set worst_difference -1
 set worst_early -1
 set worst_rest -1
 set compared 0
+set tables [dict create late $view_arcs early $early_arcs]
+set missing {}
 dict for {key sides} $arcs {
   lassign $key pin related type edge
-  if {![dict exists $view_arcs $key]} {
-    lappend misses "arc missing from the view: [arc_name $key]"
+  if {![dict exists $view_pins $pin]} {
+    dict set missing "arc missing from the late view: [arc_name $key]" 1
     continue
   }
   set load [expr {[dict exists $loads $pin] ? [dict get $loads $pin] : 0.0}]
@@ -619,36 +639,51 @@ dict for {key sides} $arcs {
       dict set point constrained_pin_transition [lindex [dict get $slews $pin] $edge_index]
     }
   }
-  if {[catch {table_value [dict get $view_arcs $key] $point} expected]} {
-    lappend misses "[arc_name $key]: $expected"
-    continue
-  }
   dict for {side value} $sides {
-    incr compared
-    set difference [expr {abs($value - $expected)}]
-    set text [format "%s: view %.1f ps, design %.1f ps" [arc_name $key] $expected $value]
+    # clock to output: the late view holds the late value, the early view the early one
     if {[string match *_edge $type]} {
-      append text [expr {$side eq "max" ? " late" : " early"}]
-    }
-    if {[string match *_edge $type] && $side eq "min"} {
-      set worst_early [expr {max($worst_early, $difference)}]
+      set judges [expr {$side eq "max" ? "late" : "early"}]
     } else {
-      set worst_rest [expr {max($worst_rest, $difference)}]
+      set judges {late early}
     }
-    if {$difference > $worst_difference} {
-      set worst_difference $difference
-      set worst $text
-    }
-    if {$difference > $limit_ps} {
-      lappend misses [format "%s, off by %.1f ps" $text $difference]
-    } elseif {$verbose} {
-      puts "  $text"
+    foreach judge $judges {
+      if {![dict exists $tables $judge $key]} {
+        dict set missing "arc missing from the $judge view: [arc_name $key]" 1
+        continue
+      }
+      if {[catch {table_value [dict get $tables $judge $key] $point} expected]} {
+        dict set missing "[arc_name $key] in the $judge view: $expected" 1
+        continue
+      }
+      incr compared
+      set difference [expr {abs($value - $expected)}]
+      set text [format "%s: %s view %.1f ps, design %.1f ps" [arc_name $key] $judge $expected $value]
+      if {[string match *_edge $type]} {
+        append text [expr {$side eq "max" ? " late" : " early"}]
+      }
+      if {[string match *_edge $type] && $side eq "min"} {
+        set worst_early [expr {max($worst_early, $difference)}]
+      } else {
+        set worst_rest [expr {max($worst_rest, $difference)}]
+      }
+      if {$difference > $worst_difference} {
+        set worst_difference $difference
+        set worst $text
+      }
+      if {$difference > $limit_ps} {
+        lappend misses [format "%s, off by %.1f ps" $text $difference]
+      } elseif {$verbose} {
+        puts "  $text"
+      }
     }
   }
 }
-foreach key [dict keys $view_arcs] {
-  if {![dict exists $arcs $key]} {
-    lappend misses "arc of the view not in the design: [arc_name $key]"
+lappend misses {*}[dict keys $missing]
+dict for {judge view} $tables {
+  foreach key [dict keys $view] {
+    if {![dict exists $arcs $key]} {
+      lappend misses "arc of the $judge view not in the design: [arc_name $key]"
+    }
   }
 }
 

@@ -115,3 +115,22 @@ command = "scripts/liberty_arcs.tcl build/motion_estimator/views/motion_estimato
 says = "liberty_arcs: FAIL, worst"
 release = true
 needs = ["build/motion_estimator/views/motion_estimator.v", "build/motion_estimator/views/motion_estimator.spef"]
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/motion_estimator/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/motion_estimator/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/motion_estimator/views/*.sdc"
+
+[[fault]]
+name = "late_early_clock_to_output"
+build = "python3 tests/faults/shift_arc.py build/motion_estimator/views/motion_estimator_SS_early.lib south_axil_awready rising_edge cell_fall 10"
+command = "scripts/liberty_arcs.tcl build/motion_estimator/views/motion_estimator.v build/motion_estimator/views/motion_estimator.spef constraints/func.sdc build/motion_estimator/views/motion_estimator_SS.lib build/motion_estimator/views/motion_estimator_TT.lib build/motion_estimator/views/motion_estimator_FF.lib"
+says = "liberty_arcs: FAIL, worst SS"
+release = true
+needs = ["build/motion_estimator/views/motion_estimator.v", "build/motion_estimator/views/motion_estimator.spef"]
