@@ -18,7 +18,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES
 export LANES
 
-.PHONY: all synth floorplan place cts route final eco gds views picture check early signoff count clean FORCE
+.PHONY: all synth floorplan place cts route final eco gds views committed-views picture pictures excerpts check early signoff count clean FORCE
 
 all: gds
 
@@ -107,17 +107,41 @@ $(BUILD)/eco.gds: $(BUILD)/eco.odb
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1
 
-# hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
+# hand-off views: GDS, abstract LEF, Liberty at three corners (late and early),
+# netlist, SPEF, and a stand-alone SDC for each mode
 views: $(BUILD)/eco.gds
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(LOGS)/views_slews_$$corner.log 2>&1; \
-	  VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1; \
+	  VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(LOGS)/views_slews_$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 || exit 1; \
 	done
 	ls $(BUILD)/views
+
+# the text views that are committed, as make views builds them
+VIEW_FILES := $(DESIGN).lef $(foreach corner,SS TT FF,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib) \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+committed-views: views
+	mkdir -p views
+	for file in $(VIEW_FILES); do cp $(BUILD)/views/$$file views/ || exit 1; done
 
 # the routed layout's picture for the README
 picture: $(BUILD)/eco.gds
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160
+
+# DR-8 density and congestion maps, the layout by unit and the README picture,
+# from one run; RUN names the run in the captions
+RUN ?= $(notdir $(BUILD))
+pictures: $(BUILD)/place.odb $(BUILD)/cts.odb $(BUILD)/eco.gds
+	$(OPENROAD) flow/congestion_maps.tcl > $(LOGS)/congestion_maps.log 2>&1
+	$(PYTHON_EXE) flow/congestion_picture.py $(BUILD)/pictures runs/images --run "$(RUN)"
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/eco.gds $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160 \
+	  --units runs/images/layout_by_unit.png --run "$(RUN)"
+
+# worst ten setup and hold paths at SS and FF of the last sign-off run, as reStructuredText
+excerpts:
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT)/timing
 
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place.odb

@@ -71,7 +71,12 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-set new_cells [expr {[llength [$block getInsts]] - [dict size $before]}]
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr new_cells
+  }
+}
 puts "eco: $new_cells cells added, [dict size $changed] nets routed again"
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -82,17 +87,55 @@ foreach name [dict keys $changed] {
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. Then every signal wire is destroyed and routed again
-# along the kept guides.
-if {[catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed routing stopped ($message); every signal net is routed again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# that was not touched. That pin's net then loses its wires too and the router
+# starts again, up to four times. Routing every signal net again instead left
+# 131 markers, most of them on clock nets, in the first trial of this stage.
+proc route_changed {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error "eco: detailed routing stopped: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin without access point"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  error "eco: detailed routing stopped five times"
 }
+
+# markers left by the router: a second pass starts from its wires
+proc markers {drc_report} {
+  set count 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $file
+  }
+  return $count
+}
+route_changed $build_dir/reports/eco_drc.rpt
+if {[markers $build_dir/reports/eco_drc.rpt] > 0} {
+  puts "eco: [markers $build_dir/reports/eco_drc.rpt] markers after routing; a second pass"
+  route_changed $build_dir/reports/eco_drc.rpt
+}
+puts "eco: [markers $build_dir/reports/eco_drc.rpt] router markers"
 check_antennas
 
 set fillers {}
