@@ -99,8 +99,11 @@ Later changes to the architecture get the same review.
        row 4 keeps the corner turn, the normalizer and the peak unit.
      - the first synthesis, which set ``LANES`` = 1, so the one-lane bands
        stand (runs, first synthesis), and the global-route congestion of the
-       first routed run, with no overflow (runs, first routed run); no density
-       map was recorded
+       first routed run, with no overflow (runs, first routed run); the
+       placement density and global-route congestion maps of the third routed
+       run (``make pictures``, runs, DR-8 maps): router overflow 0 on every
+       layer, busiest gcell 94.4% of its tracks, placement density at most
+       76.8% in a 2.7 um bin, the row-4 band at 40 to 60%
    * - DR-9
      - Clocking the SRAMs early to cover their 50 ps hold needs a lead of about
        30 ps at FF, which grows to about 52 ps at SS and leaves under 30 ps of

@@ -85,8 +85,27 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers, DRC and LVS pass
      - 8,255
 
+   * - fourth route (port budgets, branch sinks, first ECO stage), full sign-off
+     - sign-off, every check
+     - +3.1
+     - 0
+     - +4.8
+     - 0
+     - 131 router markers after the ECO's full reroute; sign-off DRC and LVS pass
+     - 8,258
+
+   * - clean checkout, ``make signoff`` (second ECO version, gated assertions)
+     - sign-off, every check, and every own script (all pass)
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
-:doc:`clock_tree`, :doc:`third_route`.
+:doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
+:doc:`dr8_maps`, :doc:`clean_signoff`.
