@@ -87,12 +87,16 @@ $(BUILD)/final.odb: $(STAMPS)/final
 
 # The scripted ECO stage: a repair round on the final database, timed with its
 # extraction. Its database, netlist, SPEF and GDS are the ones signed off.
-$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl \
+$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/eco.tcl \
     constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(call stamp)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	ECO_FROM=final $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	if grep -q "^eco: repair again" $(LOGS)/eco.log; then \
+	  ECO_FROM=eco $(OPENROAD) flow/eco.tcl > $(LOGS)/eco2.log 2>&1; \
+	  grep "^eco: after the round" $(LOGS)/eco2.log; \
+	fi
 	head -1 $(BUILD)/reports/eco.rpt
 
 # the technology file finds its LEFs from the DEF's folder

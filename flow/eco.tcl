@@ -4,10 +4,14 @@ source flow/reports.tcl
 # The scripted ECO stage: a repair round on the routed and filled database,
 # timed with the final stage's extraction. Only new and resized cells move,
 # and only the nets whose pins changed or moved are routed again.
-open_stage final
+# A second round starts from the first one's database and extraction when that
+# still shows a slew, capacitance or hold miss (the Makefile runs it).
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+puts "eco: round from the $from database"
+open_stage $from
 set ::clock_tree_built 1
 set_dont_use [get_lib_cells [lmap pattern $place_dont_use {string cat */ $pattern}]]
-read_spef $build_dir/final.spef
+read_spef $build_dir/$from.spef
 read_mode func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -28,7 +32,7 @@ foreach net [$block getNets] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
@@ -37,6 +41,13 @@ read_mode shift
 unset_case_analysis [get_pins -of_objects [get_nets test_mode_q] -filter "direction == output"]
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 read_mode func
+
+# The hold buffers drive wires that the repair above did not see. The
+# clean-checkout run left 18 pins over the slew limit at the fast corner
+# after a round without this step; hold is repaired again after it.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+report_check_types -max_slew -max_capacitance -violators
 
 # Cells that kept their master and place are locked while the new ones are legalized.
 set unchanged {}
@@ -116,26 +127,59 @@ proc route_changed {drc_report} {
   error "eco: detailed routing stopped five times"
 }
 
-# markers left by the router: a second pass starts from its wires
+# Markers left by the router, counted by type and layer, and the signal nets
+# that they name. The clean-checkout run's second pass, which routed again
+# without touching any wire, left the same 155 markers as the first.
 proc markers {drc_report} {
   set count 0
+  set types [dict create]
+  set nets [dict create]
+  set block [ord::get_db_block]
   if {[file exists $drc_report]} {
     set file [open $drc_report]
+    set type ""
     foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" $line]} {
+      if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
         incr count
+      } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+        foreach src [regexp -all -inline {\S+} $srcs] {
+          regsub {^net:} $src {} name
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict incr nets $name
+          }
+        }
+      } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+        dict incr types "$type on $layer"
       }
     }
     close $file
   }
-  return $count
+  return [list $count $types $nets]
+}
+proc report_markers {drc_report} {
+  lassign [markers $drc_report] count types nets
+  puts "eco: $count router markers"
+  foreach {key n} [lsort -stride 2 -index 1 -integer -decreasing $types] {
+    puts "eco:   $n $key"
+  }
+  set named [lsort -stride 2 -index 1 -integer -decreasing $nets]
+  puts "eco:   [dict size $nets] signal nets named, first [lrange $named 0 19]"
+  return [list $count [dict keys $nets]]
 }
 route_changed $build_dir/reports/eco_drc.rpt
-if {[markers $build_dir/reports/eco_drc.rpt] > 0} {
-  puts "eco: [markers $build_dir/reports/eco_drc.rpt] markers after routing; a second pass"
+lassign [report_markers $build_dir/reports/eco_drc.rpt] count nets
+if {$count > 0} {
+  puts "eco: a second pass; the [llength $nets] signal nets named in markers lose their wires"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   route_changed $build_dir/reports/eco_drc.rpt
+  report_markers $build_dir/reports/eco_drc.rpt
 }
-puts "eco: [markers $build_dir/reports/eco_drc.rpt] router markers"
 check_antennas
 
 set fillers {}
@@ -164,3 +208,14 @@ write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 read_mode func
 report_stage eco
+
+# a miss that the extraction shows asks for another round (at most one)
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set log [utl::teeStringEnd]
+set over [regexp -all -line {VIOLATED} $log]
+set hold [sta::worst_slack -min]
+puts "eco: after the round, $over slew or capacitance misses, worst hold $hold"
+if {$over > 0 || $hold < 0} {
+  puts "eco: repair again"
+}
