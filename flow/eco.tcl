@@ -49,19 +49,29 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 report_check_types -max_slew -max_capacitance -violators
 
-# Cells that kept their master and place are locked while the new ones are legalized.
+# Cells that kept their master and place are locked while the new ones are
+# legalized. The new and resized cells keep one site free on each side: in the
+# clean-checkout runs of 0195055 and bac1fce the router stopped on a pin
+# without access point (DRT-1231) of an untouched flop among them.
 set unchanged {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend unchanged $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    dpl::set_padding_inst $inst 1 1
+    lappend moved $inst
   }
 }
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
+}
+foreach inst $moved {
+  dpl::set_padding_inst $inst 0 0
 }
 check_placement -verbose
 
@@ -128,58 +138,42 @@ proc route_changed {drc_report} {
 }
 
 # Markers left by the router, counted by type and layer, and the signal nets
-# that they name. The clean-checkout run's second pass, which routed again
-# without touching any wire, left the same 155 markers as the first.
-proc markers {drc_report} {
+# that they name. A second pass that only routed again left the same 155
+# markers in the clean-checkout run of 0195055, and in the run of bac1fce the
+# router held 156 from its 24th to its 64th iteration, so none is run.
+proc report_markers {drc_report} {
   set count 0
   set types [dict create]
   set nets [dict create]
-  set block [ord::get_db_block]
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set type ""
-    foreach line [split [read $file] \n] {
-      if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
-        incr count
-      } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-        foreach src [regexp -all -inline {\S+} $srcs] {
-          regsub {^net:} $src {} name
-          set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict incr nets $name
-          }
-        }
-      } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
-        dict incr types "$type on $layer"
-      }
-    }
-    close $file
+  if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
   }
-  return [list $count $types $nets]
-}
-proc report_markers {drc_report} {
-  lassign [markers $drc_report] count types nets
+  set file [open $drc_report]
+  set type ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        regsub {^net:} $src {} name
+        if {$name ni {VDD VSS}} {
+          dict incr nets $name
+        }
+      }
+    } elseif {[regexp {on Layer (\S+)} $line -> layer]} {
+      dict incr types "$type on $layer"
+    }
+  }
+  close $file
   puts "eco: $count router markers"
   foreach {key n} [lsort -stride 2 -index 1 -integer -decreasing $types] {
     puts "eco:   $n $key"
   }
   set named [lsort -stride 2 -index 1 -integer -decreasing $nets]
   puts "eco:   [dict size $nets] signal nets named, first [lrange $named 0 19]"
-  return [list $count [dict keys $nets]]
 }
 route_changed $build_dir/reports/eco_drc.rpt
-lassign [report_markers $build_dir/reports/eco_drc.rpt] count nets
-if {$count > 0} {
-  puts "eco: a second pass; the [llength $nets] signal nets named in markers lose their wires"
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_changed $build_dir/reports/eco_drc.rpt
-  report_markers $build_dir/reports/eco_drc.rpt
-}
+report_markers $build_dir/reports/eco_drc.rpt
 check_antennas
 
 set fillers {}

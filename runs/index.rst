@@ -94,14 +94,14 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 131 router markers after the ECO's full reroute; sign-off DRC and LVS pass
      - 8,258
 
-   * - clean checkout, ``make signoff`` (second ECO version, gated assertions)
-     - sign-off, every check, and every own script (all pass)
-     -
-     -
-     -
-     -
-     -
-     -
+   * - clean checkout of 0195055, ``make signoff`` (second ECO version, gated assertions)
+     - sign-off, every check (SIGNOFF FAIL: signal slew at FF on 18 pins, stale pending rows, views, record), and every own script (all pass)
+     - met (the figure was not kept)
+     - 0
+     - +3.8
+     - 0
+     - 155 router markers after the ECO; sign-off DRC and LVS pass
+     - 8,281.8
 
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
