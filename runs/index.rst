@@ -102,10 +102,26 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0
      - 155 router markers after the ECO; sign-off DRC and LVS pass
      - 8,281.8
+   * - clean checkout of 7dec844, ``make signoff THREADS=7`` beside the next run
+     - clock tree; killed by the out-of-memory killer in detailed routing (two routers of about 26 GB each); synthesis to clock-tree databases equal by sha256 to the next run's
+     -
+     -
+     -
+     -
+     -
+     - 8,245.1 (clock tree)
+   * - fifth route: clean checkout of bac1fce to final, ECO stage and sign-off at c6ff2ec (:doc:`fifth_route`)
+     - sign-off, every check (SIGNOFF FAIL only on the stale slew row, the views and the record, all three mended in 655a764), and every own script (all pass)
+     - +25.4
+     - 0
+     - +4.0
+     - 0
+     - 155 router markers after the ECO; sign-off routing, DRC and LVS pass
+     - 8,283.5
 
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
-:doc:`dr8_maps`, :doc:`clean_signoff`.
+:doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`.

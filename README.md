@@ -16,52 +16,62 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
-(`make picture`) from the GDS of the third routed run.
+(`make pictures`) from the GDS of the fifth routed run.
 
-**The macro is not signed off.** The last run, `make signoff` as one command
-from a clean checkout of commit 0195055 ([runs/clean_signoff.rst](runs/clean_signoff.rst)),
-passed every own script and 25 sign-off checks. Open: signal slew at FF over
-0.32 ns on 18 pins (0.3313 ns worst, in `signoff/pending`), the views committed
-before that run (now replaced by its views, `rebuilt` not run again), and the
-record (`die_aspect` needs a whole `--record` run). Release 1.0 is not declared.
+**Signed off.** `signoff run signoff/motion_estimator.toml --record` of
+commit 655a764 on the fifth routed run's build ended in **SIGNOFF PASS** (30
+passed; not applicable: frozen, antenna, levels, record), with every own
+script passing in the same build's `make signoff`. One target of the closure
+work is not met: the ECO stage's router ends at 155 markers instead of 0,
+though sign-off's routing, DRC and LVS checks of that database pass (first row
+below, and [runs/fifth_route.rst](runs/fifth_route.rst)). The build was not
+one uninterrupted `make signoff` from a clean checkout: the first attempt's
+ECO stage was killed by the out-of-memory killer and restarted from that stage
+at c6ff2ec.
 
 ## Targets and results
 
-"Clean run" is the clean-checkout `make signoff` run above; "fourth route"
-([runs/fourth_route.rst](runs/fourth_route.rst)) and "third route" are the
-earlier routed runs; the runs are listed in [runs/index.rst](runs/index.rst).
-Rows that name an earlier run were not renewed from the clean run.
+Every figure below is from the fifth routed run
+([runs/fifth_route.rst](runs/fifth_route.rst)): a clean checkout of commit
+bac1fce built with `make signoff THREADS=7` to the final stage, and its ECO
+stage, GDS, views, `signoff run` and own scripts from commit c6ff2ec in the
+same build (only `flow/eco.tcl` differed, so the earlier stages were not
+redone). "sign-off" is `signoff run signoff/motion_estimator.toml` in that
+`make signoff`; "record" is the `signoff run --record` of commit 655a764 on
+the same build, which wrote [runs/signoff.csv](runs/signoff.csv). Earlier runs
+are listed in [runs/index.rst](runs/index.rst).
 
-| target | limit | measured | run |
+| target | limit | measured | where |
 |---|---|---|---|
-| core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +3.1 ps (fourth route); met in the clean run | fourth route, sign-off; clean run, sign-off |
-| hold at SS and FF | slack at least 0 | +4.8 ps at FF (fourth route); +3.8 ps (clean run) | fourth route and clean run, sign-off |
-| AXI4-Lite clock, synchronous | 1,818 ps | met | third route, sign-off |
-| scan shift, both clocks | 5,000 ps | setup met with 3.86 ns to spare; hold as in func | third route, sign-off |
-| longest tile | at most 6,500 cycles | 6,352 | bench, test=workload |
-| frame (59 tiles) | at most 384,000 cycles (349 us) | 370,019 | bench, test=workload |
+| **open:** router markers after the ECO stage | 0 | 155 (148 spacing between clock wires and rails or nets on M1 to M3, 7 shorts on M2 and M3); sign-off's routing, DRC and LVS checks of the same database pass | ECO log; sign-off |
+| core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +25.4 ps | sign-off |
+| hold at SS and FF | slack at least 0 | +4.0 ps at FF, +13.5 ps at SS | sign-off |
+| AXI4-Lite clock, synchronous | 1,818 ps | met, worst +439.8 ps at SS | sign-off, runs/fifth_route.rst |
+| scan shift, both clocks | 5,000 ps | setup +3,855.5 ps at SS; hold +4.0 ps at FF | sign-off |
+| longest tile | at most 6,500 cycles | 6,352 | bench, test=workload (sign-off) |
+| frame (59 tiles) | at most 384,000 cycles (349 us) | 370,019 | bench, test=workload (sign-off) |
 | child path, tile 0 to tile 1 | at most 21 cycles | 18, asserted in the RTL | bench, test=straddle |
-| cells (LANES = 1) | about 50,000 (estimate) | 52,637 synthesized, 57,891 placed after routing | synthesis; third route |
-| SLVT share | at most 35% of cells | 2.2% | clean run, scripts/slvt_share.py |
-| utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.8% after routing | floorplan; third route |
-| outline | 3:1, long edges west and east | die 136.8 um x 410.4 um (die_area_um2 56,143), core 134.622 um x 406.080 um | floorplan |
-| clock insertion delay | at most 350 ps | clk 344.3 ps, axil_clk 251.9 ps at SS; 244.1 and 185.6 ps at FF | clean run, scripts/clock_tree.tcl |
-| clock skew | within 80 ps | clk 68.6 ps, axil_clk 45.4 ps at SS; 49.6 and 37.1 ps at FF | clean run, scripts/clock_tree.tcl |
-| clock slew at TT | at most 60 ps | 18.8 ps, 0 of 7,034 pins over | fourth route, sign-off; passed in the clean run |
-| port-register skew, signal slew | sign-off limits | skew pass; signal slew at FF 0.3313 ns on 18 pins (limit 0.32) | clean run, sign-off (open) |
-| routing layers | signals M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | `make check` |
-| static IR drop | at most 3% per rail | 1.19% (8.4 mV), fed at the M7 pins, 102.8 mW | third route, sign-off |
-| DRC, LVS | no class of error beyond a stock block's | pass | third route, sign-off |
-| equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | third route, sign-off |
-| gate-level simulation | every run on both netlists | 24 of 24 | third route, sign-off |
-| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | third route, scripts/pin_match.py |
-| scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | third route, scripts/scan_shift.py |
-| flat timing of two abutted instances | slack at least 0 | func hold 94.9 ps at FF, shift hold 76.6 ps at FF, setup over 1,119 ps | clean run, scripts/abutted_timing.tcl |
-| control outputs known after reset | none unknown | 0 of 19 | RTL, scripts/xcheck_reset.py |
-| Liberty arcs against extracted timing | within 5 ps | SS 2.1, TT 1.9, FF 1.9 ps worst, late and early views | clean run, scripts/liberty_arcs.tcl |
-| bench on RTL | every run passes | 12 of 12 | third route, sign-off |
-| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | third route, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutant check on this RTL (runs/mutants.rst) |
+| cells (LANES = 1) | about 50,000 (estimate) | 52,649 synthesized, 58,065 placed after the ECO | sign-off |
+| SLVT share | at most 35% of cells | 2.2% (1,276 of 58,065) | scripts/slvt_share.py |
+| utilization at RTL freeze | 52% | 51.9% at the floorplan, 53.8% after routing | floorplan; sign-off |
+| outline | 3:1, long edges west and east | die 136.8 um x 410.4 um (56,142.7 um2, aspect 3.00), core 134.622 um x 406.080 um | sign-off |
+| clock insertion delay | at most 350 ps | clk 344.3 ps, axil_clk 251.9 ps at SS; 244.1 and 185.6 ps at FF | scripts/clock_tree.tcl |
+| clock skew | within 80 ps | clk 68.6 ps, axil_clk 45.4 ps at SS; 49.6 and 37.1 ps at FF | scripts/clock_tree.tcl |
+| clock slew at TT | at most 60 ps | 20.5 ps, 0 of 7,034 pins over | sign-off |
+| port-register skew, signal slew | sign-off limits | port skew 28.7 ps; no slew, capacitance or fanout miss | sign-off |
+| routing layers | signals M1 to M7, M8 and M9 free | M2 to M7, supply pins on M7 | sign-off |
+| static IR drop | at most 3% per rail | VDD 1.28% (8.9 mV), VSS 1.16% (8.1 mV), fed at the M7 pins, 103.2 mW | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | pass (DRC on 118 of 588 windows) | sign-off |
+| equivalence, RTL against layout | proved | equiv 6 of 6, rtl 7 of 7 | sign-off |
+| gate-level simulation | every run on both netlists | 24 of 24 | sign-off |
+| north and south pin match | to the nanometre | 118 pairs, 0 nm, on the LEF and on the GDS | scripts/pin_match.py |
+| scan shift through every chain | every chain | 8 of 8 chains (7 x 965 and 271 flops) | scripts/scan_shift.py |
+| flat timing of two abutted instances | slack at least 0 | func hold 94.9 ps at FF, shift hold 76.6 ps at FF, setup over 1,119 ps | scripts/abutted_timing.tcl |
+| control outputs known after reset | none unknown | 0 of 19 | scripts/xcheck_reset.py |
+| Liberty arcs against extracted timing | within 5 ps | SS 2.1, TT 1.9, FF 1.9 ps worst, late and early views | scripts/liberty_arcs.tcl |
+| bench on RTL | every run passes | 16 of 16 | sign-off |
+| coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off (runs/mutants.rst) |
 
 RTL freeze is declared at commit 2f80ccc: the RTL has not changed since, and
 the outline above was set from 52% utilization of that RTL's synthesis.
