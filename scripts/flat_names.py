@@ -57,7 +57,8 @@ def main():
                 if TOKEN in line:
                     fail(f"{spef} already holds '{TOKEN}'")
                 index, _, name = line.partition(" ")
-                line = index + " " + name.replace("/", TOKEN)
+                # OpenROAD's SPEF escapes a '/' that is part of a flat name
+                line = index + " " + name.replace("\\/", TOKEN).replace("/", TOKEN)
                 mapped += 1
             out.write(line)
     if section != "nets":

@@ -87,7 +87,7 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 15 minutes.
+`make check`, in about 12 minutes (commit fb53987, from a clean clone with an empty HOME, beside a sign-off run).
 
 | target | what it does |
 |---|---|
@@ -97,10 +97,43 @@ beside `make place`, then `signoff run --early` on the placed design and
 | `make early` | `signoff run --early` on the placed design |
 | `make count` | cells per unit at LANES = 1 and 2 |
 | `make picture` | the layout picture above, from the GDS |
+| `make pictures RUN=NAME` | the README picture, the layout by unit and the DR-8 density and congestion maps of one build |
+| `make committed-views` | `make views`, then copies the LEF, Liberty and SDC views into `views/` |
+| `make excerpts` | the worst ten setup and hold paths at SS and FF of the last `make signoff`, as reStructuredText |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
+
+Detailed routing holds about 26 GB at seven threads (fifth routed run, in the
+route and ECO stages), so run one build of the full flow at a time on a 48 GB
+machine; two side by side were ended by the out-of-memory killer. On a 15-core
+machine at `THREADS=7` the flow took 55 minutes to the final stage, the ECO
+stage 55 minutes, views 8 and `signoff run` 30.
 
 The project's own checks, for the targets that the sign-off command does not
 measure, are in `scripts/` (see `scripts/README.txt`). The reference model is
 `model/` (`python3 -m model.estimator tests/cases/CASE`), and its cases are
 written by `tests/cases/gen_cases.py`. Unit benches are in `tests/unit/`.
 Runs are recorded in [runs/index.rst](runs/index.rst).
+
+## Release 1.0
+
+Not declared yet. `signoff run signoff/motion_estimator.toml --release` of
+commit fb53987 on the fifth routed run's build ended in **SIGNOFF FAIL** (30
+passed; failed: faults). Nine of the ten faults were seen; the abutted-timing
+fault's clean command stopped on a SPEF syntax error in `scripts/flat_names.py`,
+which did not map the flow's escaped hierarchy separator (`\\/`). The script
+is fixed in the commit that follows fb53987, where its clean command passes
+and its planted fault fails on the fifth routed run's build.
+
+The hand-off set, all built from the fifth routed run's database:
+
+| view | file | built by |
+|---|---|---|
+| GDS | `build/motion_estimator/views/motion_estimator.gds`, a copy of `eco.gds`, the GDS that sign-off's DRC and LVS judged (SRAMs as black boxes) | `make views` (`make gds` for `eco.gds`) |
+| abstract LEF | `views/motion_estimator.lef` (committed) | `make views` (`flow/views.tcl`) |
+| Liberty, late and early, SS, TT, FF | `views/motion_estimator_{SS,TT,FF}.lib`, `views/motion_estimator_{SS,TT,FF}_early.lib` (committed) | `make views` (`flow/views.tcl`, one session a corner) |
+| netlist | `build/motion_estimator/views/motion_estimator.v`, a copy of `eco.v`, the netlist that sign-off's equivalence and gate-level simulation passed | `make views` |
+| SPEF | `build/signoff/motion_estimator/parasitics/{SS,TT,FF}.spef`, sign-off's extraction per corner (one set of ASAP7 RC rules serves all three); `build/motion_estimator/views/motion_estimator.spef`, the flow's extraction | `make signoff`; `make views` |
+| SDC per mode | `views/motion_estimator_func.sdc`, `views/motion_estimator_shift.sdc` (committed, stand-alone) | `make views` (`flow/views_sdc.tcl`) |
+
+What the chip must provide is in [doc/integration.rst](doc/integration.rst).
+
