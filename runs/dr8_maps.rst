@@ -6,8 +6,9 @@ DR-8 (design review) asked whether the bands drawn for one lane hold their
 logic without crowding the pin faces. ``make pictures`` draws the maps below:
 ``flow/congestion_maps.tcl`` reads the placed and clock-tree databases and
 repeats the route stage's first global route with the same settings, and
-``flow/congestion_picture.py`` draws them. The figures here are from the fifth
-routed run's databases (runs/fifth_route.rst; the third routed run's maps,
+``flow/congestion_picture.py`` draws them. The figures here are from the sixth
+routed run's databases (runs/sixth_route.rst, whose placed and clock-tree
+databases have the fifth routed run's checksums; the third routed run's maps,
 drawn the same way, gave overflow 0 on every layer too) (the captions and the text files beside the pictures
 give each database's checksum).
 

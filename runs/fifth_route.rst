@@ -2,8 +2,10 @@
 Fifth routed run: clean checkout of bac1fce, ECO stage at c6ff2ec
 =====================================================================
 
-This is the run that release 1.0 is built from. Its build is the one that
-``signoff run --record`` and ``signoff run --release`` judged (below).
+Its build is the one that ``signoff run --record`` of 655a764 and
+``signoff run --release`` of fb53987 judged (below). Release 1.0 is built from
+the sixth routed run (runs/sixth_route.rst), one ``make signoff`` from a clean
+checkout of the same flow inputs, which gave the same figures.
 
 What ran
 --------
@@ -168,6 +170,24 @@ build/signoff/record`` on the same build wrote ``runs/signoff.csv``::
     PASS  rebuilt      9 of 9 items passed, 1 s
     PASS  electrical   13 of 13 items passed, 141 s
     SIGNOFF PASS motion_estimator: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release run
+-----------
+
+``signoff run signoff/motion_estimator.toml -j 7 --release --out
+build/signoff/release`` of fb53987 on the same build ended in SIGNOFF FAIL:
+30 passed; failed: faults. Nine of the ten faults were caught. The fault
+``resistive_frame_sync_seam`` (abutted timing) failed because its clean
+command failed: ``scripts/flat_names.py`` stopped on a SPEF syntax error in the
+flow's ``eco.spef``, whose names carry OpenROAD's escaped hierarchy separator
+(a backslash before the slash), which the script did not map. Commit fc64e59
+maps it. With that script, on this build, the clean command
+``scripts/abutted_timing.tcl build/motion_estimator/eco.v slow
+build/motion_estimator/eco.spef func`` passed with the figures that sign-off's
+SPEF gave (northward setup 1179.5, hold 185.5, southward setup 1119.2, hold
+298.5 ps), and with the planted fault (the north frame-sync net's resistance
+set to 1e6) it failed (northward setup -3996.5 ps). The release run of the
+sixth routed run is in runs/sixth_route.rst.
 
 Pictures
 --------

@@ -111,7 +111,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      -
      - 8,245.1 (clock tree)
    * - fifth route: clean checkout of bac1fce to final, ECO stage and sign-off at c6ff2ec (:doc:`fifth_route`)
-     - sign-off, every check (SIGNOFF FAIL only on the stale slew row, the views and the record, all three mended in 655a764), and every own script (all pass)
+     - sign-off, every check (SIGNOFF FAIL only on the stale slew row, the views and the record, all three mended in 655a764), and every own script (all pass); ``--record`` of 655a764: SIGNOFF PASS; ``--release`` of fb53987: SIGNOFF FAIL on faults (the abutted-timing fault's clean command, mended in fc64e59)
+     - +25.4
+     - 0
+     - +4.0
+     - 0
+     - 155 router markers after the ECO; sign-off routing, DRC and LVS pass
+     - 8,283.5
+   * - sixth route: one ``make signoff THREADS=7`` from a clean checkout of fc64e59 (:doc:`sixth_route`); release 1.0
+     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0), every own script (all pass); ``--record``: SIGNOFF PASS, runs/signoff.csv unchanged; ``--release``: SIGNOFF PASS (31 passed, faults 10 of 10)
      - +25.4
      - 0
      - +4.0
@@ -124,4 +132,4 @@ written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
-:doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`.
+:doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`.

@@ -16,37 +16,38 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
-(`make pictures`) from the GDS of the fifth routed run.
+(`make pictures`) from the GDS of the sixth routed run.
 
-**Signed off.** `signoff run signoff/motion_estimator.toml --record` of
-commit 655a764 on the fifth routed run's build ended in **SIGNOFF PASS** (30
-passed; not applicable: frozen, antenna, levels, record), with every own
-script passing in the same build's `make signoff`. One target of the closure
-work is not met: the ECO stage's router ends at 155 markers instead of 0,
-though sign-off's routing, DRC and LVS checks of that database pass (first row
-below, and [runs/fifth_route.rst](runs/fifth_route.rst)). The build was not
-one uninterrupted `make signoff` from a clean checkout: the first attempt's
-ECO stage was killed by the out-of-memory killer and restarted from that stage
-at c6ff2ec.
+**Signed off.** One `make signoff THREADS=7` from a clean checkout of commit
+fc64e59, with an empty build folder, rebuilt synthesis to GDS, the ECO stage
+and the views, and ended in **SIGNOFF PASS** (30 passed; not applicable:
+lock, frozen, antenna, levels) with every own script passing; `make` exited 0
+(sixth routed run, [runs/sixth_route.rst](runs/sixth_route.rst)). On the same
+build, `signoff run --record` ended in SIGNOFF PASS and left
+[runs/signoff.csv](runs/signoff.csv) unchanged, and `signoff run --release`
+ended in **SIGNOFF PASS** (31 passed, all ten faults caught): release 1.0 is
+declared at fc64e59 (below).
+One target of the closure work is not met: the ECO stage's router ends at 155
+markers instead of 0, though sign-off's routing, DRC and LVS checks of that
+database pass (first row below).
 
 ## Targets and results
 
-Every figure below is from the fifth routed run
-([runs/fifth_route.rst](runs/fifth_route.rst)): a clean checkout of commit
-bac1fce built with `make signoff THREADS=7` to the final stage, and its ECO
-stage, GDS, views, `signoff run` and own scripts from commit c6ff2ec in the
-same build (only `flow/eco.tcl` differed, so the earlier stages were not
-redone). "sign-off" is `signoff run signoff/motion_estimator.toml` in that
-`make signoff`; "record" is the `signoff run --record` of commit 655a764 on
-the same build, which wrote [runs/signoff.csv](runs/signoff.csv). Earlier runs
-are listed in [runs/index.rst](runs/index.rst).
+Every figure below is from the sixth routed run
+([runs/sixth_route.rst](runs/sixth_route.rst)): one `make signoff THREADS=7`
+from a clean checkout of commit fc64e59. "sign-off" is
+`signoff run signoff/motion_estimator.toml` in that `make signoff`; "record"
+is the `signoff run --record` on the same build, which wrote
+[runs/signoff.csv](runs/signoff.csv). The fifth routed run
+([runs/fifth_route.rst](runs/fifth_route.rst)) built the same flow inputs and
+gave the same figures. Earlier runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | limit | measured | where |
 |---|---|---|---|
 | **open:** router markers after the ECO stage | 0 | 155 (148 spacing between clock wires and rails or nets on M1 to M3, 7 shorts on M2 and M3); sign-off's routing, DRC and LVS checks of the same database pass | ECO log; sign-off |
 | core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +25.4 ps | sign-off |
 | hold at SS and FF | slack at least 0 | +4.0 ps at FF, +13.5 ps at SS | sign-off |
-| AXI4-Lite clock, synchronous | 1,818 ps | met, worst +439.8 ps at SS | sign-off, runs/fifth_route.rst |
+| AXI4-Lite clock, synchronous | 1,818 ps | met, worst +439.8 ps at SS | sign-off, runs/sixth_route.rst |
 | scan shift, both clocks | 5,000 ps | setup +3,855.5 ps at SS; hold +4.0 ps at FF | sign-off |
 | longest tile | at most 6,500 cycles | 6,352 | bench, test=workload (sign-off) |
 | frame (59 tiles) | at most 384,000 cycles (349 us) | 370,019 | bench, test=workload (sign-off) |
@@ -87,7 +88,7 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 12 minutes (commit fb53987, from a clean clone with an empty HOME, beside a sign-off run).
+`make check`, in about 11 minutes (11 min 19 s for commit fc64e59, from a clean clone with an empty HOME, beside the sixth routed run's synthesis and placement).
 
 | target | what it does |
 |---|---|
@@ -102,11 +103,13 @@ beside `make place`, then `signoff run --early` on the placed design and
 | `make excerpts` | the worst ten setup and hold paths at SS and FF of the last `make signoff`, as reStructuredText |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the project's own checks |
 
-Detailed routing holds about 26 GB at seven threads (fifth routed run, in the
+Detailed routing holds about 26 GB at seven threads (sixth routed run, in the
 route and ECO stages), so run one build of the full flow at a time on a 48 GB
-machine; two side by side were ended by the out-of-memory killer. On a 15-core
-machine at `THREADS=7` the flow took 55 minutes to the final stage, the ECO
-stage 55 minutes, views 8 and `signoff run` 30.
+machine; two side by side were ended by the out-of-memory killer, and so was
+an ECO stage beside a router check of the whole die. On a 15-core machine at
+`THREADS=7`, the sixth routed run's `make signoff` took 166 minutes: 58 to the
+final stage (routing 44), the ECO stage 57, views 10, `signoff run` 31 and the
+own scripts 11.
 
 The project's own checks, for the targets that the sign-off command does not
 measure, are in `scripts/` (see `scripts/README.txt`). The reference model is
@@ -116,15 +119,21 @@ Runs are recorded in [runs/index.rst](runs/index.rst).
 
 ## Release 1.0
 
-Not declared yet. `signoff run signoff/motion_estimator.toml --release` of
-commit fb53987 on the fifth routed run's build ended in **SIGNOFF FAIL** (30
-passed; failed: faults). Nine of the ten faults were seen; the abutted-timing
-fault's clean command stopped on a SPEF syntax error in `scripts/flat_names.py`,
-which did not map the flow's escaped hierarchy separator (`\\/`). The script
-is fixed in the commit that follows fb53987, where its clean command passes
-and its planted fault fails on the fifth routed run's build.
+**Release 1.0 is commit fc64e59.** `signoff run signoff/motion_estimator.toml
+-j 7 --release` on the sixth routed run's build, made by one `make signoff
+THREADS=7` from a clean checkout of fc64e59, ended in **SIGNOFF PASS**: 31
+passed (faults 10 of 10, record 29 of 29); not applicable: frozen, antenna,
+levels ([runs/sixth_route.rst](runs/sixth_route.rst)). Every own script passed
+in the same `make signoff`. The commits after fc64e59 change only records and
+documents. Open at release: the ECO stage's router ends at 155 markers, not 0
+(targets table, first row).
 
-The hand-off set, all built from the fifth routed run's database:
+An earlier `--release` of commit fb53987, on the fifth routed run's build,
+ended in SIGNOFF FAIL on faults: the abutted-timing fault's clean command
+stopped on a SPEF syntax error in `scripts/flat_names.py`, which did not map
+OpenROAD's escaped hierarchy separator (`\/`); fc64e59 maps it.
+
+The hand-off set, all built from the sixth routed run's database:
 
 | view | file | built by |
 |---|---|---|
