@@ -1,6 +1,6 @@
-=====================================
+===========================================
 DR-8 maps: placement density and congestion
-=====================================
+===========================================
 
 DR-8 (design review) asked whether the bands drawn for one lane hold their
 logic without crowding the pin faces. ``make pictures`` draws the maps below:

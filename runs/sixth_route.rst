@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 Sixth routed run: one ``make signoff`` from a clean checkout of fc64e59
-=====================================================================
+=======================================================================
 
 This is the run that release 1.0 is built from. Its build is the one that
 ``signoff run --record`` and ``signoff run --release`` judged (below).
@@ -80,7 +80,7 @@ No second round was asked for. The second routing attempt began with 155
 markers in its first iteration and ended with the same 155.
 
 Router markers, probed on the saved database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO router's markers sit where root clock nets (``clk_trunk``,
 ``clknet_0_*``, which carry the tree's non-default rule) meet the VDD and VSS
