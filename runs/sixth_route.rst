@@ -87,7 +87,8 @@ The ECO router's markers sit where root clock nets (``clk_trunk``,
 rails on M1 and M2, in boxes of about 36 x 18 nm, and seven are shorts between
 an old net and a new hold-buffer net on M2 and M3. A probe outside the flow
 (``drt::check_drc`` in a fresh OpenROAD session on the saved ``eco.odb``, four
-threads) read three 20 um boxes around such markers, at (57.9, 289.2),
+threads; ``runs/probes/router_check.tcl`` does the same with ``BOX`` and
+``NO_NDR``) read three 20 um boxes around such markers, at (57.9, 289.2),
 (73.6, 227.6) and (26.4 to 35.4, 194 to 218) um:
 
 .. list-table::
@@ -113,13 +114,45 @@ threads) read three 20 um boxes around such markers, at (57.9, 289.2),
 The fresh check's markers each name one net, lie on the box's edge and are
 Metal Spacing or Lef58EolKeepOut on M2: wires cut by the box. Taking the
 non-default rule off all 50 nets that carry it, before or after the first
-check, gave the same counts. So the saved wires do not show the ECO router's
-clock and rail markers to a fresh router check in these boxes; the markers
-belong to the ECO session's second attempt, which starts with them. A check of
-the whole die in a fresh session grew past 31 GB beside the sign-off runs and
-was stopped before it ended, so it is not known whether the whole database
-reads 0. The target of 0 router markers at the end of the ECO stage stays
-unmet.
+check, gave the same counts. So the saved wires do not show the ECO router's clock and rail markers to a
+fresh router check in these boxes.
+
+The same check over the whole die (``runs/probes/router_check.tcl`` with no box, seven
+threads, run alone after the sign-off runs: 2 min 52 s, 39.7 GB at its peak;
+beside the sign-off runs it passed 31 GB and was stopped) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - router in its own session
+     - fresh check, whole die
+     - by type
+   * - ``route.odb`` (route stage)
+     - 0
+     - 645
+     - 446 Lef58EolKeepOut, 120 Metal Spacing, 42 Lef58SpacingEndOfLine, 27 Corner Spacing, 8 Min Width, 2 Short
+   * - ``eco.odb`` (ECO stage)
+     - 155
+     - 641
+     - 442 Lef58EolKeepOut, 119 Metal Spacing, 41 Lef58SpacingEndOfLine, 28 Corner Spacing, 9 Min Width, 2 Short
+
+637 markers are in both reports. None names VDD or VSS; 39 name a clock net
+in each. The ECO removed 8 and added 4, all four at (98.7, 315.2) um on M3
+beside the hold-buffer net ``net14330`` (end-of-line keep-out, corner spacing,
+and the minimum width of an 18 x 9 nm piece). Sign-off's DRC deck ran a window
+over that spot (its M3 spans 97.1 to 108.0 um in x and 234.8 to 335.4 um in
+y) and marked nothing there outside the 15 rules that stock blocks break. The
+two shorts, in both databases, are on M4 between ``bank_rdata[642]`` and
+``net5877`` and the SRAM ``u_pyramid_0_bank_2``'s own shapes at x = 34.3 um;
+sign-off's routing (0 shorts) and LVS checks pass, and they take the SRAMs as
+their LEF pins.
+
+So the router's count depends on the session that holds the wires: 0 in the
+route stage's session, 155 in the ECO's, and about 640 in a fresh one on
+either database. The target of 0 router markers is judged by the ECO
+session's count and stays unmet; the cause of that session's 155 was not
+found.
 
 Sign-off
 --------

@@ -44,7 +44,7 @@ gave the same figures. Earlier runs are listed in [runs/index.rst](runs/index.rs
 
 | target | limit | measured | where |
 |---|---|---|---|
-| **open:** router markers after the ECO stage | 0 | 155 (148 spacing between clock wires and rails or nets on M1 to M3, 7 shorts on M2 and M3); sign-off's routing, DRC and LVS checks of the same database pass | ECO log; sign-off |
+| **open:** router markers after the ECO stage | 0 | 155 in the ECO's session (148 spacing between clock wires and rails or nets on M1 to M3, 7 shorts on M2 and M3); sign-off's routing, DRC and LVS checks of the same database pass; a fresh router check of the whole die reads 641 on it and 645 on the route stage's database, whose router had read 0 (runs/sixth_route.rst) | ECO log; sign-off; runs/probes/router_check.tcl |
 | core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +25.4 ps | sign-off |
 | hold at SS and FF | slack at least 0 | +4.0 ps at FF, +13.5 ps at SS | sign-off |
 | AXI4-Lite clock, synchronous | 1,818 ps | met, worst +439.8 ps at SS | sign-off, runs/sixth_route.rst |
