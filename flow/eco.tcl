@@ -105,12 +105,26 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# nets listed in the settings lose their wires too (flow/settings/eco.tcl)
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name, listed in eco_reroute_nets"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $name routed again, as listed in eco_reroute_nets"
+}
 global_route -end_incremental
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched. That pin's net then loses its wires too and the router
 # starts again, up to four times. Routing every signal net again instead left
 # 131 markers, most of them on clock nets, in the first trial of this stage.
+# A second attempt in the same session held 155 markers in every run of the
+# fifth and sixth routed runs' databases, where the same net routed from the
+# first attempt ended at 0: a net named here belongs in eco_reroute_nets.
 proc route_changed {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
@@ -129,7 +143,7 @@ proc route_changed {drc_report} {
       error "eco: no instance for the pin $pin without access point"
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again"
+    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again (add it to eco_reroute_nets)"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

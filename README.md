@@ -144,5 +144,13 @@ The hand-off set, all built from the sixth routed run's database:
 | SPEF | `build/signoff/motion_estimator/parasitics/{SS,TT,FF}.spef`, sign-off's extraction per corner (one set of ASAP7 RC rules serves all three); `build/motion_estimator/views/motion_estimator.spef`, the flow's extraction | `make signoff`; `make views` |
 | SDC per mode | `views/motion_estimator_func.sdc`, `views/motion_estimator_shift.sdc` (committed, stand-alone) | `make views` (`flow/views_sdc.tcl`) |
 
+The built files of the sixth routed run, by sha256 (first 12 hex digits):
+GDS `95806e2b9fbb`, netlist `203278c140c9`, the flow's SPEF `8ff412e8685f`,
+sign-off's SPEF `23f934e84b0b` (the same file at SS, TT and FF), routed
+database `eco.odb` `53caf6ccb755`. A rebuild from fc64e59 at `THREADS=7` is
+expected to give the same files: the fifth and sixth routed runs gave equal
+databases wherever both were checked (placement, clock tree, pictures of
+the GDS) and equal figures throughout.
+
 What the chip must provide is in [doc/integration.rst](doc/integration.rst).
 
