@@ -126,10 +126,19 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0
      - 155 router markers after the ECO; sign-off routing, DRC and LVS pass
      - 8,283.5
+   * - seventh route: the sixth route's build carried on at 5124344 from the ECO stage (:doc:`seventh_route`)
+     - ECO stage with ``eco_reroute_nets``, views equal to the committed ones; sign-off in runs/seventh_route.rst
+     - +25.7 (flow)
+     -
+     - +4.3 (flow)
+     - 0
+     - 0 router markers after the ECO
+     - 8,283.2 (flow)
 
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
-:doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`.
+:doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`,
+:doc:`seventh_route`.

@@ -151,8 +151,35 @@ their LEF pins.
 So the router's count depends on the session that holds the wires: 0 in the
 route stage's session, 155 in the ECO's, and about 640 in a fresh one on
 either database. The target of 0 router markers is judged by the ECO
-session's count and stays unmet; the cause of that session's 155 was not
-found.
+session's count, and in this run it is not met; the experiment below found
+the cause.
+
+ECO experiment on this run's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second routing attempt begins with its markers already in place. To test
+whether the attempt after DRT-1231 makes them, the ECO stage of fc64e59 ran
+once more on this build's ``final.odb`` and ``final.spef`` in a scratch
+folder, with one change: the wires of ``u_fft_engine/_01704_``, the net that
+the router had stopped on, were destroyed before the first attempt (seven
+threads, 31 min 40 s, 28.1 GB at its peak)::
+
+    eco: 135 cells added, 272 nets routed again
+    [INFO DRT-0199]   Number of violations = 526.
+    [INFO DRT-0199]   Number of violations = 167.
+    [INFO DRT-0199]   Number of violations = 153.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 0 router markers
+    eco: 58059 cells, 8283.2 um2, SLVT 2.2%, 7026 scan flops, 14 clock gates
+    eco: after the round, 0 slew or capacitance misses, worst hold 4.330369413702494
+
+The router did not stop, passed the iteration where it had stopped before,
+and ended at 0 markers with the same cells and the same worst hold in the
+flow's timing (setup 25.7 ps). So the 155 markers come from routing again in
+the session whose first attempt stopped. Commit 5124344 puts that net into
+``eco_reroute_nets`` (``flow/settings/eco.tcl``); the seventh routed run
+(runs/seventh_route.rst) builds with it.
 
 Sign-off
 --------
@@ -193,6 +220,14 @@ Sign-off
     PASS  faults       2 of 2 items passed, 42 s
     PASS  record       29 of 29 items passed, 0 s
     SIGNOFF PASS motion_estimator: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Sign-off's DRC deck runs on 118 of the die's 588 windows, drawn by a seed.
+After the release run, ``signoff run signoff/motion_estimator.toml --only drc
+--seed N -j 7`` on this build drew four more sets (N = 2 to 5, each in its own
+``--out``): each passed, 0 violations outside the stock rules (36,679 stock
+markers with seed 2), in 10 to 11 minutes each. With the default draw that
+makes 590 window draws; a window can be drawn more than once, and which of
+the 588 windows ran was not counted.
 
 The lock check found no locked folder beside the clean clone and read not
 applicable (its line above is shortened from the tool's); for the record and release runs below, a link to the locked folder

@@ -124,9 +124,17 @@ Runs are recorded in [runs/index.rst](runs/index.rst).
 THREADS=7` from a clean checkout of fc64e59, ended in **SIGNOFF PASS**: 31
 passed (faults 10 of 10, record 29 of 29); not applicable: frozen, antenna,
 levels ([runs/sixth_route.rst](runs/sixth_route.rst)). Every own script passed
-in the same `make signoff`. The commits after fc64e59 change only records and
-documents. Open at release: the ECO stage's router ends at 155 markers, not 0
-(targets table, first row).
+in the same `make signoff`. Open at release: the ECO stage's router ends at
+155 markers, not 0 (targets table, first row).
+
+After release 1.0, commit 5124344 changed the ECO stage: the net on which the
+router stopped with DRT-1231 in every run now loses its wires before the first
+routing attempt (`eco_reroute_nets` in `flow/settings/eco.tcl`). On the sixth
+routed run's final database the ECO stage then ended at 0 router markers, in
+32 minutes instead of 57, with the same 135 new cells and worst hold, and the
+views that it built equal the committed ones (seventh routed run,
+[runs/seventh_route.rst](runs/seventh_route.rst)). Its sign-off is recorded
+there.
 
 An earlier `--release` of commit fb53987, on the fifth routed run's build,
 ended in SIGNOFF FAIL on faults: the abutted-timing fault's clean command
