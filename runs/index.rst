@@ -127,13 +127,13 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 155 router markers after the ECO; sign-off routing, DRC and LVS pass
      - 8,283.5
    * - seventh route: the sixth route's build carried on at 5124344 from the ECO stage (:doc:`seventh_route`)
-     - ECO stage with ``eco_reroute_nets``, views equal to the committed ones; sign-off in runs/seventh_route.rst
-     - +25.7 (flow)
-     -
-     - +4.3 (flow)
+     - sign-off, every check (``make signoff``: SIGNOFF PASS, exit 0; ``--release``: SIGNOFF PASS, faults 10 of 10), every own script (all pass); views equal to the committed ones
+     - +25.6
      - 0
-     - 0 router markers after the ECO
-     - 8,283.2 (flow)
+     - +4.0
+     - 0
+     - 0 router markers after the ECO; sign-off routing, DRC and LVS pass
+     - 8,283.5
 
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.

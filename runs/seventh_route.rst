@@ -51,5 +51,74 @@ the same change by hand on the same final database.
 Sign-off
 --------
 
-Not recorded yet: the two runs of step 3 had not ended when this record was
-written.
+``make signoff THREADS=7`` (views again, then ``signoff run
+signoff/motion_estimator.toml -j 7`` and the own scripts), 01:38 UTC on::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  electrical   13 of 13 items passed, 159 s
+    PASS  slack        36 of 36 items passed, 161 s
+    PASS  lvs          7 of 7 items passed, 177 s
+    PASS  routing      6 of 6 items passed, 879 s
+    PASS  ir           2 of 2 items passed, 1585 s
+    PASS  drc          3 of 3 items passed, 1719 s
+    PASS  faults       2 of 2 items passed, 39 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS motion_estimator: 31 passed; not applicable: frozen, antenna, levels
+
+(every other check passed too; the lines above are an excerpt). Beside it,
+``signoff run signoff/motion_estimator.toml -j 7 --release --out
+build/signoff/release`` (01:38 to 02:24 UTC)::
+
+    PASS  faults       10 of 10 items passed, 609 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS motion_estimator: 31 passed; not applicable: frozen, antenna, levels
+
+Figures that differ from the sixth routed run's (report.json of each run;
+every other figure is equal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth routed run
+     - seventh routed run
+   * - setup slack, func, SS
+     - +25.4 ps
+     - +25.6 ps
+   * - hold slack, SS (func and shift)
+     - +13.5 ps
+     - +13.7 ps
+   * - wire length
+     - 539,675.3 um
+     - 539,675.0 um
+   * - vias
+     - 551,018
+     - 551,020
+   * - wire capacitance, each corner
+     - 85.79575 pF
+     - 85.79579 pF
+
+Hold at FF (+4.0 ps), the clock figures, IR drop, cells and area are equal.
+
+Own scripts in the same ``make signoff``, all PASS, with the sixth run's
+figures; ``make`` exited 0 (02:34 UTC)::
+
+    slvt_share: PASS, 1276 of 58065 standard cells SLVT (2.2%), limit 35%
+    pin_match lef: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    pin_match gds: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    clock_tree slow: PASS, axil_clk 251.9/45.4 ps, clk 344.3/68.6 ps (insertion/skew, limits 350/80 ps, SPEF)
+    clock_tree fast: PASS, axil_clk 185.6/37.1 ps, clk 244.1/49.6 ps (insertion/skew, limits 350/80 ps, SPEF)
+    xcheck_reset: PASS, 0 of 19 control outputs unknown
+    scan_shift: PASS, 8 of 8 chains shift in exactly their length (965/965/965/965/965/965/965/271 flops), 7026 of 7026 scan flops on chains
+    abutted_timing func slow: PASS, northward setup 1179.5, northward hold 185.5, southward setup 1119.2, southward hold 298.5 ps
+    abutted_timing func fast: PASS, northward setup 1400.1, northward hold 94.9, southward setup 1389.2, southward hold 144.3 ps
+    abutted_timing shift slow: PASS, northward setup 4290.3, northward hold 122.6, southward setup 4301.2, southward hold 298.5 ps
+    abutted_timing shift fast: PASS, northward setup 4544.0, northward hold 76.6, southward setup 4571.2, southward hold 144.3 ps
+    liberty_arcs: PASS, worst SS 2.1 ps, TT 1.9 ps, FF 1.9 ps (limit 5.0 ps)
+
+Built files by sha256 (first 12 hex digits): ``eco.odb`` ``5577597a42cd``,
+GDS ``fddeea9fdbf6``, netlist ``203278c140c9`` (equal to the sixth run's),
+sign-off's SPEF ``b61247b7e929``. Not run on this build: ``signoff run
+--record`` (the record check passed at 29 of 29, so ``runs/signoff.csv`` was
+left as the sixth run wrote it), ``make pictures`` and ``make excerpts``.

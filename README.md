@@ -27,9 +27,12 @@ build, `signoff run --record` ended in SIGNOFF PASS and left
 [runs/signoff.csv](runs/signoff.csv) unchanged, and `signoff run --release`
 ended in **SIGNOFF PASS** (31 passed, all ten faults caught): release 1.0 is
 declared at fc64e59 (below).
-One target of the closure work is not met: the ECO stage's router ends at 155
-markers instead of 0, though sign-off's routing, DRC and LVS checks of that
-database pass (first row below).
+That build's ECO stage ended at 155 router markers instead of 0, though
+sign-off's routing, DRC and LVS checks passed. Commit 5124344 fixed the cause
+(below, Release 1.0); the seventh routed run, the same build carried on at
+5124344 from the ECO stage, ended at 0 router markers, and its `make signoff`
+and `--release` ended in SIGNOFF PASS too
+([runs/seventh_route.rst](runs/seventh_route.rst)).
 
 ## Targets and results
 
@@ -44,7 +47,7 @@ gave the same figures. Earlier runs are listed in [runs/index.rst](runs/index.rs
 
 | target | limit | measured | where |
 |---|---|---|---|
-| **open:** router markers after the ECO stage | 0 | 155 in the ECO's session (148 spacing between clock wires and rails or nets on M1 to M3, 7 shorts on M2 and M3); sign-off's routing, DRC and LVS checks of the same database pass; a fresh router check of the whole die reads 641 on it and 645 on the route stage's database, whose router had read 0 (runs/sixth_route.rst) | ECO log; sign-off; runs/probes/router_check.tcl |
+| router markers after the ECO stage | 0 | 0 in the seventh routed run (one routing attempt); 155 in the sixth, the release 1.0 build, whose sign-off routing, DRC and LVS checks passed | ECO log (runs/seventh_route.rst, runs/sixth_route.rst) |
 | core clock, setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack at least 0 | +25.4 ps | sign-off |
 | hold at SS and FF | slack at least 0 | +4.0 ps at FF, +13.5 ps at SS | sign-off |
 | AXI4-Lite clock, synchronous | 1,818 ps | met, worst +439.8 ps at SS | sign-off, runs/sixth_route.rst |
@@ -133,8 +136,14 @@ routing attempt (`eco_reroute_nets` in `flow/settings/eco.tcl`). On the sixth
 routed run's final database the ECO stage then ended at 0 router markers, in
 32 minutes instead of 57, with the same 135 new cells and worst hold, and the
 views that it built equal the committed ones (seventh routed run,
-[runs/seventh_route.rst](runs/seventh_route.rst)). Its sign-off is recorded
-there.
+[runs/seventh_route.rst](runs/seventh_route.rst)). Its `make signoff` ended in
+SIGNOFF PASS with every own script passing, and `signoff run --release` in
+SIGNOFF PASS (31 passed, faults 10 of 10); setup reads +25.6 ps and hold at SS
++13.7 ps there, and every other figure in the table above is equal. Its
+stages before the ECO are the sixth run's, not a new clean checkout. The
+release remains 1.0 at fc64e59. The seventh run's netlist equals release
+1.0's (sha256 `203278c140c9`); its GDS (`fddeea9fdbf6`) and extraction differ,
+from the ECO's routing.
 
 An earlier `--release` of commit fb53987, on the fifth routed run's build,
 ended in SIGNOFF FAIL on faults: the abutted-timing fault's clean command
