@@ -63,7 +63,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1
 	head -1 $(BUILD)/reports/place.rpt
 
-$(STAMPS)/cts: $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl flow/settings/cts.tcl \
+$(STAMPS)/cts: $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl flow/reports.tcl flow/settings/cts.tcl \
     constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(call stamp)
 
@@ -71,7 +71,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
 	head -1 $(BUILD)/reports/cts.rpt
 
-$(STAMPS)/route: $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl flow/settings/route.tcl \
+$(STAMPS)/route: $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/cts.tcl \
     constraints/func.sdc $(COMMON) FORCE
 	$(call stamp)
 
@@ -87,21 +87,41 @@ $(BUILD)/final.odb: $(STAMPS)/final
 
 # The scripted ECO stage: a repair round on the final database, timed with its
 # extraction. Its database, netlist, SPEF and GDS are the ones signed off.
-$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/eco.tcl \
+$(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/cts.tcl \
     constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(call stamp)
 
+# A round whose router stops on a pin without an access point (DRT-1231) lists
+# that pin's net and exits with status 3. A fresh session from the round's
+# database then destroys the wires of every listed net before its first
+# routing attempt. The list starts empty with each build.
+ECO_SESSIONS := 4
+define eco_round
+rm -f $(BUILD)/reports/$(2)_reroute_nets.txt $(LOGS)/$(2)_stopped_*.log; \
+status=3; \
+for session in $$(seq $(ECO_SESSIONS)); do \
+  status=0; \
+  ECO_FROM=$(1) ECO_REROUTE_NETS=$(BUILD)/reports/$(2)_reroute_nets.txt \
+    $(OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1 || status=$$?; \
+  if [ $$status -ne 3 ]; then break; fi; \
+  grep "^eco: router stopped" $(LOGS)/$(2).log; \
+  mv $(LOGS)/$(2).log $(LOGS)/$(2)_stopped_$$session.log; \
+done; \
+if [ $$status -ne 0 ]; then echo "eco: round from $(1) failed, status $$status"; exit 1; fi
+endef
+
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	ECO_FROM=final $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	@mkdir -p $(BUILD)/reports
+	$(call eco_round,final,eco)
 	if grep -q "^eco: repair again" $(LOGS)/eco.log; then \
-	  ECO_FROM=eco $(OPENROAD) flow/eco.tcl > $(LOGS)/eco2.log 2>&1; \
+	  $(call eco_round,eco,eco2); \
 	  grep "^eco: after the round" $(LOGS)/eco2.log; \
 	fi
 	head -1 $(BUILD)/reports/eco.rpt
 
 # the technology file finds its LEFs from the DEF's folder
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-$(BUILD)/eco.gds: $(BUILD)/eco.odb
+$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds_zero_dates.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
 	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -110,6 +130,7 @@ $(BUILD)/eco.gds: $(BUILD)/eco.odb
 	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1
+	$(PYTHON_EXE) flow/gds_zero_dates.py $@
 
 # hand-off views: GDS, abstract LEF, Liberty at three corners (late and early),
 # netlist, SPEF, and a stand-alone SDC for each mode

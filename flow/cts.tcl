@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_leaf_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
+  {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # ungated leaf buffers by clock
@@ -123,6 +124,7 @@ detailed_placement
 # of their own at their centre. A sink on a net that feeds the tree's own
 # buffers or gates sees that net's slew, set for a long wire, wherever it
 # stands (73.6 ps at TT on such a pin in the third routed run): it gets one too.
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
 set delay_count 0
 foreach net [$block getNets] {
@@ -152,7 +154,7 @@ foreach net [$block getNets] {
     lappend sinks {*}$near
   }
   if {!$branch || ![llength $sinks]} continue
-  set buffer [odb::dbInst_create $block $delay_master clkdelay_$delay_count]
+  set buffer [odb::dbInst_create $block $leaf_master clkdelay_$delay_count]
   set buffer_net [odb::dbNet_create $block clkdelay_$delay_count]
   incr delay_count
   [$buffer findITerm A] connect $net
@@ -213,7 +215,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   detailed_placement
 }
-puts "cts: $delay_count delay buffers"
+puts "cts: $delay_count delay and sink buffers"
+
+# consecutive scan flops on one leaf wherever they can be
+restitch_scan_chains
 
 # port budgets follow the tree
 # (read again once the wires are estimated, so that the reference pin has the mean arrival)
@@ -221,7 +226,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_mode func
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 
 # An ICG whose test enable is held at 1 passes no edge in OpenSTA, so shift-mode
 # hold is repaired with the test register left free and every gated flop timed.

@@ -11,7 +11,7 @@ puts "eco: round from the $from database"
 open_stage $from
 set ::clock_tree_built 1
 set_dont_use [get_lib_cells [lmap pattern $place_dont_use {string cat */ $pattern}]]
-read_spef $build_dir/$from.spef
+read_extraction $build_dir/$from.spef
 read_mode func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+repair_hold $eco_hold_margin_ps
 
 # shift mode, with the test register left free as in the clock tree stage
 read_mode shift
@@ -46,7 +46,7 @@ read_mode func
 # clean-checkout run left 18 pins over the slew limit at the fast corner
 # after a round without this step; hold is repaired again after it.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin_ps
+repair_hold $eco_hold_margin_ps
 report_check_types -max_slew -max_capacitance -violators
 
 # Cells that kept their master and place are locked while the new ones are
@@ -105,56 +105,59 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# nets listed in the settings lose their wires too (flow/settings/eco.tcl)
-foreach name $eco_reroute_nets {
+# nets on which an earlier session's router stopped lose their wires too
+set reroute_file [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : "$build_dir/reports/eco_reroute_nets.txt"}]
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+  set channel [open $reroute_file]
+  set reroute_nets [split [string trim [read $channel]] \n]
+  close $channel
+}
+foreach name $reroute_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco: no net $name, listed in eco_reroute_nets"
+    error "eco: no net $name, listed in $reroute_file"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco: $name routed again, as listed in eco_reroute_nets"
+  puts "eco: $name routed again, as listed in $reroute_file"
 }
 global_route -end_incremental
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. That pin's net then loses its wires too and the router
-# starts again, up to four times. Routing every signal net again instead left
-# 131 markers, most of them on clock nets, in the first trial of this stage.
-# A second attempt in the same session held 155 markers in every run of the
-# fifth and sixth routed runs' databases, where the same net routed from the
-# first attempt ended at 0: a net named here belongs in eco_reroute_nets.
-proc route_changed {drc_report} {
+# The router can stop on a pin without an access point (DRT-1231) of a net
+# that the round did not touch. Routing that net again in the same session
+# held 155 markers, where a fresh session that destroyed its wires first ended
+# at 0. So the session lists the net and exits with status 3, and the Makefile
+# starts a fresh one.
+proc route_changed {drc_report reroute_file reroute_nets} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error "eco: detailed routing stopped: $message"
-    }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for the pin $pin without access point"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco: attempt $attempt stopped on $pin; net [$net getName] is routed again (add it to eco_reroute_nets)"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  error "eco: detailed routing stopped five times"
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "eco: detailed routing stopped: $message"
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance for the pin $pin without access point"
+  }
+  set name [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+  if {$name in $reroute_nets} {
+    error "eco: router stopped on $pin of $name, which this session routed again"
+  }
+  set channel [open $reroute_file a]
+  puts $channel $name
+  close $channel
+  puts "eco: router stopped on $pin, net $name listed in $reroute_file"
+  exit 3
 }
 
-# Markers left by the router, counted by type and layer, and the signal nets
-# that they name. A second pass that only routed again left the same 155
-# markers in the clean-checkout run of 0195055, and in the run of bac1fce the
-# router held 156 from its 24th to its 64th iteration, so none is run.
+# markers by type and layer, and the signal nets that they name
 proc report_markers {drc_report} {
   set count 0
   set types [dict create]
@@ -186,7 +189,7 @@ proc report_markers {drc_report} {
   set named [lsort -stride 2 -index 1 -integer -decreasing $nets]
   puts "eco:   [dict size $nets] signal nets named, first [lrange $named 0 19]"
 }
-route_changed $build_dir/reports/eco_drc.rpt
+route_changed $build_dir/reports/eco_drc.rpt $reroute_file $reroute_nets
 report_markers $build_dir/reports/eco_drc.rpt
 check_antennas
 
@@ -213,7 +216,23 @@ write_verilog $build_dir/eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+
+# the SPEF's date line is emptied, so that one database gives one file
+set spef_in [open $build_dir/eco.spef]
+set spef_out [open $build_dir/eco.spef.new w]
+while {[gets $spef_in line] >= 0} {
+  if {[string match {\*DATE *} $line]} {
+    puts $spef_out {*DATE ""}
+    break
+  }
+  puts $spef_out $line
+}
+fcopy $spef_in $spef_out
+close $spef_in
+close $spef_out
+file rename -force $build_dir/eco.spef.new $build_dir/eco.spef
+
+read_extraction $build_dir/eco.spef
 read_mode func
 report_stage eco
 

@@ -34,6 +34,6 @@ write_verilog $build_dir/final.v
 # The report times the extracted wires, with the budgets' reference pin chosen on them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_extraction $build_dir/final.spef
 read_mode func
 report_stage final

@@ -21,7 +21,7 @@ read_mode func
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_hold $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

@@ -157,6 +157,26 @@ proc ports_matching {pattern} {
   return [lmap entry [lsort -index 0 [lsort -index 1 -integer $found]] {lindex $entry 2}]
 }
 
+# The hold cells are on the placement's dont-use list (*xp*), and only hold
+# repair in functional mode takes them: their delay at SS is nearly three times
+# that at FF, against 1.6 for BUFx2, and shift mode would not see the setup
+# that a long hold chain costs.
+proc repair_hold {margin} {
+  global hold_cells
+  set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
+# One read without -corner leaves the fast corner on estimated wires: the ECO
+# round's hold at FF differed from sign-off's by up to 25 ps that way.
+proc read_extraction {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
