@@ -67,10 +67,10 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports south_axil_reset_n]
 set_false_path -hold -from [get_ports south_axil_reset_n]
 
 # port budgets
-# the register nearest the mean arrival of clk (SS 275.9 ps, TT 221.3 ps, FF 194.2 ps)
-set clk_arrival {-clock clk -reference_pin {g_cross[0].u_cross_power/current_re_digits_q[7]$_DFF_P_/CLK}}
-# the register nearest the mean arrival of axil_clk (SS 206.9 ps, TT 170.1 ps, FF 152.2 ps)
-set axil_arrival {-clock axil_clk -reference_pin {u_control_regs/clear_toggle$_SDFFE_PP0P_/CLK}}
+# the register nearest the mean arrival of clk (SS 274.2 ps, TT 217.2 ps, FF 187.9 ps)
+set clk_arrival {-clock clk -reference_pin {u_fft_engine/g_stage[1].u_stage.g_lane[0].delay_re_q[93]$_DFF_P_/CLK}}
+# the register nearest the mean arrival of axil_clk (SS 200.9 ps, TT 165.2 ps, FF 147.0 ps)
+set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/w_data[6]$_DFFE_PP_/CLK}}
 
 # pyramid stream, west
 set_input_delay {*}$clk_arrival -max 320 $stream_inputs
