@@ -135,10 +135,35 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO; sign-off routing, DRC and LVS pass
      - 8,283.5
 
+   * - clock-tree trials A to J on release 1.0's placed database (:doc:`release_1_1`)
+     - clock tree; D, G, H, J and release 1.0 also to global route without overflow
+     - +14.2 (H at global route)
+     - 0
+     - +5.5 (H at global route)
+     - 0
+     -
+     - 7,703.8 (H, clock tree)
+   * - eighth route: one ``make signoff THREADS=7`` from a clean checkout of a56ddfe (:doc:`release_1_1`)
+     - sign-off, every check (SIGNOFF FAIL on the rebuilt check alone: release 1.0's views), every own script (all pass); ``--record --only size,placement,routing,power,timing`` renewed signoff.csv
+     - +15.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router markers after the ECO's second session; sign-off DRC and LVS pass
+     - 7,710.7
+   * - clean checkout of f7ccd44, ``make signoff THREADS=7``, first start of the release build (:doc:`release_1_1`)
+     - detailed route; ended by the out-of-memory killer after 37 minutes, beside a second router that a ``make pictures`` with another ``BUILD`` path had started in the eighth route's folder
+     -
+     -
+     -
+     -
+     -
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
 :doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`,
-:doc:`seventh_route`.
+:doc:`seventh_route`, :doc:`release_1_0_breakdown`, :doc:`release_1_1`.

@@ -243,3 +243,360 @@ The stage now writes the net that the router names to
 ``reports/eco_reroute_nets.txt`` and exits with status 3, and the Makefile
 starts a fresh session from the final database that destroys the listed
 nets' wires before its first routing attempt, up to four sessions.
+
+Eighth routed run
+=================
+
+One ``make signoff THREADS=7`` from a clean checkout of a56ddfe, the flow of
+release 1.1 with release 1.0's committed views. Its router stage was held
+(SIGSTOP) for 17 minutes while another router ran, which changes no result.
+The ECO round added 23 cells. Its first session stopped in the router's third
+iteration::
+
+    [ERROR DRT-1231] Pin u_pyramid_writer/g_slot\[0\].slot_data\[44\]$_DFF_P_/SE does not have access point
+    eco: router stopped on u_pyramid_writer/g_slot\[0\].slot_data\[44\]$_DFF_P_/SE, net net8713 listed in build/motion_estimator/reports/eco_reroute_nets.txt
+
+The Makefile started a second session, which routed ``net8713`` first and
+ended at 0 markers (302, 135, 129 and 0 violations over four iterations),
+with worst hold 6.78 ps at FF on the extraction read for each corner. The net
+is another one than release 1.0's, as the placement of new cells moved.
+
+Sign-off ended in SIGNOFF FAIL on the rebuilt check alone (30 passed; the LEF
+was equal, the Liberty and SDC views were release 1.0's). Every own script
+passed. The views were then committed, and ``signoff run --record --only
+size,placement,routing,power,timing`` renewed ``runs/signoff.csv`` (commit
+f7ccd44).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (sixth routed run)
+     - eighth routed run
+   * - hold buffers, every instance named hold and a number (top level only)
+     - 5,622 (4,678)
+     - 1,069 (504)
+   * - hold buffers at the clock-tree stage
+     - 5,113
+     - 1,021
+   * - hold buffers at SRAM inputs, scan inputs, other register inputs
+     - 316 + 322 shared, 2,792 + 638 shared, 136
+     - 94, 153 + 19 shared, 67
+   * - hold buffer area (um2)
+     - 409.8 (BUFx2)
+     - 109.1 (1,068 HB4xp67, 1 BUFx2)
+   * - clock-tree cells, area (um2)
+     - 1,359, 418.4
+     - 771, 145.4
+   * - clock network power (mW)
+     - 12.42
+     - 5.18
+   * - registers, combinational power (mW)
+     - 7.63, 7.29
+     - 7.61, 6.99
+   * - standard-cell power (mW)
+     - 27.34
+     - 19.77
+   * - standard-cell area (um2)
+     - 8,283.5
+     - 7,710.7
+   * - setup at SS (ps)
+     - +25.4
+     - +15.2
+   * - hold at SS, FF (ps)
+     - +13.5, +4.0
+     - +14.7, +6.8
+   * - clk insertion / skew at SS, FF (ps)
+     - 344.3 / 68.6, 244.1 / 49.6
+     - 319.4 / 45.2, 225.0 / 39.0
+   * - axil_clk insertion / skew at SS, FF (ps)
+     - 251.9 / 45.4, 185.6 / 37.1
+     - 237.7 / 38.6, 180.4 / 42.2
+   * - worst hold at the seam (ps)
+     - +76.6
+     - +76.6
+   * - IR drop, VDD
+     - 1.28%
+     - 0.83%
+   * - wire length (um)
+     - 539,675
+     - 515,925
+
+Power is sign-off's at the workload's activity. The breakdown (``scripts/area_power_breakdown.tcl`` on
+sign-off's layout with its TT extraction and activity) gives the same clock
+group, 5.181 mW, of which the cluster and branch buffers take 4.404 mW.
+
+The worst setup path at SS is a scan-in port path::
+
+    south_scan_in[0] (in)                      640.0 input external delay
+    input8223/Y (BUFx2_ASAP7_75t_L)             24.6
+    wire8747/Y (BUFx12_ASAP7_75t_L)             31.4
+    wire8746/Y (BUFx12_ASAP7_75t_L)            118.1
+    u_pyramid_writer/ce_q[0]$_SDFF_PP0_/SI       15.4 slack (final stage)
+
+The first flop of chain 0 stands 130 um from its pin. The re-ordering takes
+each chain's first flop from the chain's own stripe of leaves, and the
+westmost stripes, beside the SRAM columns, hold no flop near the south edge.
+In release 1.0 the chains on clk started as far from their pins (up to
+205 um), and the worst such path had +25.6 ps.
+
+Worst paths of the eighth routed run
+====================================
+
+From ``make excerpts`` (``scripts/path_excerpts.py``) on the eighth routed
+run's sign-off folder.
+
+.. list-table:: Worst 10 setup paths at SS (func, shift)
+   :header-rows: 1
+
+   * - slack (ps)
+     - mode
+     - corner
+     - group
+     - startpoint
+     - endpoint
+   * - +15.2
+     - func
+     - SS
+     - clk
+     - ``south_scan_in[0]``
+     - ``u_pyramid_writer/ce_q[0]$_SDFF_PP0_``
+   * - +42.5
+     - func
+     - SS
+     - clk
+     - ``south_scan_in[4]``
+     - ``u_tile_fetch/g_lane[0].u_offset_rotator/odd_q[59]$_DFF_P_``
+   * - +47.6
+     - func
+     - SS
+     - clk
+     - ``south_scan_in[5]``
+     - ``u_tile_fetch/u_hann_window/g_lane[0].pixel_q[0]$_DFF_P_``
+   * - +48.3
+     - func
+     - SS
+     - clk
+     - ``south_scan_in[3]``
+     - ``u_tile_fetch/g_lane[0].u_offset_rotator/even_q[0]$_DFF_P_``
+   * - +54.1
+     - func
+     - SS
+     - clk
+     - ``vec_tready``
+     - ``u_vector_out/data_q[4]$_SDFFE_PP0P_``
+   * - +429.9
+     - func
+     - SS
+     - axil_clk
+     - ``u_control_regs/estimate_count[7]$_SDFF_PP0_``
+     - ``u_control_regs/read_data_q[7]$_SDFFE_PP0P_``
+   * - +440.1
+     - func
+     - SS
+     - axil_clk
+     - ``u_control_regs/failed_tile_count[13]$_SDFF_PP0_``
+     - ``u_control_regs/read_data_q[13]$_SDFFE_PP0P_``
+   * - +443.6
+     - func
+     - SS
+     - axil_clk
+     - ``u_control_regs/failed_tile_count[15]$_SDFF_PP0_``
+     - ``u_control_regs/read_data_q[15]$_SDFFE_PP0P_``
+   * - +450.1
+     - func
+     - SS
+     - axil_clk
+     - ``u_pyramid_writer/hold_off_q$_SDFF_PP0_``
+     - ``u_control_regs/read_data_q[3]$_SDFFE_PP0P_``
+   * - +456.5
+     - func
+     - SS
+     - axil_clk
+     - ``u_control_regs/estimate_count[0]$_SDFF_PP0_``
+     - ``u_control_regs/read_data_q[0]$_SDFFE_PP0P_``
+
+The setup reports at SS list 30 paths in the groups axil_clk, clk, path delay. Every path up to +54.1 ps is in the table, and a row above that can be preceded by paths that the reports leave out.
+
+.. list-table:: Worst 10 hold paths at FF (func, shift)
+   :header-rows: 1
+
+   * - slack (ps)
+     - mode
+     - corner
+     - group
+     - startpoint
+     - endpoint
+   * - +6.8
+     - func
+     - FF
+     - clk
+     - ``u_corner_turn/stream_re[11]$_DFF_P_``
+     - ``u_peak_finder/u_divide_y/divisor[8]$_DFFE_PP_``
+   * - +6.8
+     - shift
+     - FF
+     - clk
+     - ``u_corner_turn/stream_re[11]$_DFF_P_``
+     - ``u_peak_finder/u_divide_y/divisor[8]$_DFFE_PP_``
+   * - +7.2
+     - func
+     - FF
+     - clk
+     - ``u_corner_turn/reference_addr[5]$_SDFF_PP0_``
+     - ``u_reference_spectrum.u_macro``
+   * - +7.2
+     - func
+     - FF
+     - clk
+     - ``u_pyramid_writer/g_slot[1].slot_data[48]$_DFF_P_``
+     - ``u_pyramid_0_bank_2.u_macro``
+   * - +7.2
+     - func
+     - FF
+     - clk
+     - ``g_cross[0].u_cross_power/product_im_4_q[9]$_DFF_P_``
+     - ``g_cross[0].u_cross_power/product_im_5_q[9]$_DFF_P_``
+   * - +7.2
+     - func
+     - FF
+     - clk
+     - ``u_pyramid_writer/g_slot[3].slot_data[48]$_DFF_P_``
+     - ``u_pyramid_0_bank_1.u_macro``
+   * - +7.2
+     - shift
+     - FF
+     - clk
+     - ``u_corner_turn/reference_addr[5]$_SDFF_PP0_``
+     - ``u_reference_spectrum.u_macro``
+   * - +7.2
+     - shift
+     - FF
+     - clk
+     - ``u_pyramid_writer/g_slot[1].slot_data[48]$_DFF_P_``
+     - ``u_pyramid_0_bank_2.u_macro``
+   * - +7.2
+     - shift
+     - FF
+     - clk
+     - ``g_cross[0].u_cross_power/product_im_4_q[9]$_DFF_P_``
+     - ``g_cross[0].u_cross_power/product_im_5_q[9]$_DFF_P_``
+   * - +7.2
+     - shift
+     - FF
+     - clk
+     - ``u_pyramid_writer/g_slot[3].slot_data[48]$_DFF_P_``
+     - ``u_pyramid_0_bank_1.u_macro``
+
+The hold reports at FF list 20 paths in the groups axil_clk, clk. Every path up to +7.2 ps is in the table, and a row above that can be preceded by paths that the reports leave out.
+
+.. list-table:: Worst internal paths in func, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - slack (ps)
+     - check
+     - corner
+     - clock
+     - class
+     - startpoint (clock)
+     - endpoint
+   * - +110.6
+     - setup
+     - SS
+     - clk
+     - register to register
+     - ``u_fft_engine/g_stage[1].u_stage.g_twiddle.u_multiplier.g_lane[0].im_q[11]$_DFF_P_/QN`` (clk)
+     - ``u_fft_engine/g_stage[1].u_stage.g_twiddle.u_multiplier.g_lane[0].real_pair_q[27]$_DFF_P_/D``
+   * - +244.8
+     - setup
+     - SS
+     - clk
+     - register to SRAM
+     - ``u_pyramid_writer/g_slot[2].slot_data[55]$_DFF_P_/QN`` (clk)
+     - ``u_pyramid_1_bank_0.u_macro/wd_in[183]``
+   * - +254.5
+     - setup
+     - SS
+     - clk
+     - SRAM to register
+     - ``u_pyramid_0_bank_2.u_macro/rd_out[82]`` (clk)
+     - ``u_tile_fetch/g_lane[0].u_offset_rotator/even_q[82]$_DFF_P_/D``
+   * - +429.9
+     - setup
+     - SS
+     - axil_clk
+     - register to register
+     - ``u_control_regs/estimate_count[7]$_SDFF_PP0_/QN`` (clk)
+     - ``u_control_regs/read_data_q[7]$_SDFFE_PP0P_/D``
+   * - +6.8
+     - hold
+     - FF
+     - clk
+     - register to register
+     - ``u_corner_turn/stream_re[11]$_DFF_P_/QN`` (clk)
+     - ``u_peak_finder/u_divide_y/divisor[8]$_DFFE_PP_/SI``
+   * - +7.2
+     - hold
+     - FF
+     - clk
+     - register to SRAM
+     - ``u_corner_turn/reference_addr[5]$_SDFF_PP0_/QN`` (clk)
+     - ``u_reference_spectrum.u_macro/addr_in[5]``
+   * - +164.3
+     - hold
+     - FF
+     - clk
+     - SRAM to register
+     - ``u_pyramid_1_bank_1.u_macro/rd_out[12]`` (clk)
+     - ``u_tile_fetch/g_lane[0].u_offset_rotator/odd_q[12]$_DFF_P_/D``
+   * - +8.1
+     - hold
+     - FF
+     - axil_clk
+     - register to register
+     - ``u_column_slice/north_rdata_q[22]$_DFFE_PP_/QN`` (axil_clk)
+     - ``u_column_slice/north_rdata_q[15]$_DFFE_PP_/SI``
+
+Each row is the worst path of its class that its clock captures in the functional mode. The paths are timed in a session of this script on sign-off's layout and parasitics, and each clock's worst slack there agrees with the sign-off reports within 0.1 ps. The SRAM views are typical only, so the rows through an SRAM are estimates. No SRAM is clocked by axil_clk.
+
+First flop of each chain
+========================
+
+After the release, ``restitch_scan_chains`` takes each chain's first flop from
+the whole domain, the flop nearest the chain's scan input, and gives the
+stripe's own nearest flop to the stripe that lost it. On release 1.0's placed
+database (trial J against H):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - farthest first flop of chains 0 to 6 (um)
+     - setup at the clock-tree stage (ps)
+     - setup at global route (ps)
+     - hold buffers at the clock-tree stage
+   * - H (release 1.1)
+     - 196.4
+     - +6.5
+     - +14.2
+     - 1,021
+   * - J
+     - 72.5
+     - +24.2
+     - +17.8
+     - 1,025
+
+The worst path at global route in J is the vector output register
+``u_vector_out/data_q[21]``, which had at least +42.7 ps after extraction
+in the eighth routed run. J has not been routed, and no sign-off has run on
+it.
+
+Release build
+=============
+
+The release build is one ``make signoff THREADS=7`` from a clean checkout of
+f7ccd44. Its first start was ended in detailed routing by the out-of-memory
+killer (``Killed process 15799 (openroad.bin) ... anon-rss:26062796kB``),
+because a ``make pictures`` run pointed at the eighth routed run's folder by
+another path string had found its stage stamps changed and started a second
+router. It was started again from an empty folder.
