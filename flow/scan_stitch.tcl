@@ -369,11 +369,38 @@ proc restitch_scan_chains {} {
   }
   set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
   set count [llength $flops]
-  set orders {}
+  set stripes {}
   for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
     set first [expr {$chain * $count / $scan_chains_clk}]
     set last [expr {($chain + 1) * $count / $scan_chains_clk - 1}]
-    lappend orders [leaf_order [lrange $flops $first $last] $band $chain]
+    lappend stripes [lrange $flops $first $last]
+  }
+
+  # The stripes beside the west and east SRAM columns hold no flop near the
+  # south edge, and a first flop 130 um from its scan input set the worst
+  # functional setup (640 ps input budget) of the first routed run of this
+  # order. Each chain therefore starts at the flop nearest its scan input over
+  # the whole domain, which trades places with the stripe's own nearest flop.
+  set heads {}
+  for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+    set port "south_scan_in\[$chain\]"
+    set head [nearest [lmap inst $flops {if {$inst in $heads} continue; set inst}] $port]
+    for {set owner 0} {$owner < $scan_chains_clk} {incr owner} {
+      if {$head in [lindex $stripes $owner]} break
+    }
+    if {$owner != $chain} {
+      set own [lindex $stripes $chain]
+      set spare [nearest $own $port]
+      set theirs [lindex $stripes $owner]
+      lset stripes $chain [lreplace $own [lsearch -exact $own $spare] [lsearch -exact $own $spare] $head]
+      lset stripes $owner [lreplace $theirs [lsearch -exact $theirs $head] [lsearch -exact $theirs $head] $spare]
+    }
+    lappend heads $head
+  }
+
+  set orders {}
+  for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+    lappend orders [leaf_order [lindex $stripes $chain] $band $chain]
   }
   lappend orders [leaf_order [dict get $domains axil_clk] $band $scan_chains_clk]
 
