@@ -152,6 +152,5 @@ The hand-off set is built by `make views` and `make signoff`:
 Release 1.0 is commit fc64e59. It builds from a clean checkout of that commit
 with `git checkout fc64e59` and `make signoff THREADS=7` (about 166 minutes).
 Its ECO stage ends at 155 router markers, which sign-off's routing, DRC and LVS
-checks pass; the net that the router stopped on was named in the settings at
-5124344, which ended at 0. Its figures are in the first column above and in
+checks pass. Its figures are in the first column above and in
 [runs/sixth_route.rst](runs/sixth_route.rst).
