@@ -159,6 +159,14 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      -
      -
      -
+   * - ninth route: one ``make signoff THREADS=7`` from a clean checkout of f7ccd44 (:doc:`release_1_1`); release 1.1
+     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0), every own script (all pass); databases and figures equal to the eighth route's
+     - +15.2
+     - 0
+     - +6.8
+     - 0
+     - 0 router markers after the ECO's second session; sign-off DRC and LVS pass
+     - 7,710.7
 
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.

@@ -600,3 +600,13 @@ killer (``Killed process 15799 (openroad.bin) ... anon-rss:26062796kB``),
 because a ``make pictures`` run pointed at the eighth routed run's folder by
 another path string had found its stage stamps changed and started a second
 router. It was started again from an empty folder.
+
+It was started again from an empty folder at 09:32 UTC and took 149 minutes.
+Its route database equals the eighth routed run's byte for byte, its ECO stage
+stopped on the same net and ended at 0 markers in the second session, and its
+GDS, netlist, SPEF and ECO database have the eighth run's digests
+(``cae47035774c``, ``7f8415ad35bf``, ``afba36d12d2b``, ``13fe44a99a77``).
+Sign-off ended in **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna,
+levels), with the rebuilt and record checks passing on the committed views and
+figures, every own script passed, and ``make`` exited 0. Every figure equals
+the eighth routed run's table above.

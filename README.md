@@ -18,20 +18,23 @@ The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
 (`make picture`) from the GDS of the eighth routed run.
 
-**Status.** Release 1.1 is proposed at commit f7ccd44, which holds the views
-and recorded figures of the eighth routed run. Its own clean-checkout
-`make signoff THREADS=7` (the ninth routed run) is the release build and had
-not ended when this was written. Release 1.0, commit fc64e59, is signed off
+**Status.** Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from a
+clean checkout of it, with build/ empty (the ninth routed run), ended in
+**SIGNOFF PASS** (31 passed; not applicable: frozen, antenna, levels) with
+every own script passing, and `make` exited 0. It missed one of its own
+recovery targets, setup at SS (below). Release 1.0 is commit fc64e59
 ([runs/sixth_route.rst](runs/sixth_route.rst)). The history of each release
-is in [runs/index.rst](runs/index.rst).
+is in [runs/index.rst](runs/index.rst), and release 1.1's in
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## Targets and results
 
 Release 1.0's figures are from the sixth routed run, one `make signoff` from a
 clean checkout of fc64e59 ([runs/sixth_route.rst](runs/sixth_route.rst)).
-Release 1.1's are from the eighth routed run, one `make signoff THREADS=7` from
-a clean checkout of a56ddfe, which has release 1.1's flow and release 1.0's
-views ([runs/release_1_1.rst](runs/release_1_1.rst)). "sign-off" is
+Release 1.1's are from the ninth routed run, the release build, whose every
+figure equals the eighth routed run's (a clean checkout of a56ddfe, the same
+flow with release 1.0's views; the routed databases are equal byte for byte)
+([runs/release_1_1.rst](runs/release_1_1.rst)). "sign-off" is
 `signoff run signoff/motion_estimator.toml` inside that `make signoff`. The
 first ten rows are the recovery targets of release 1.1 against release 1.0,
 the rest the specification's.
@@ -136,7 +139,10 @@ stage now lists the net and starts a fresh session that routes it first, so
 no net is named in the settings. The GDS and the flow's SPEF carry no date, so
 one database gives one file.
 
-The hand-off set is built by `make views` and `make signoff`:
+The hand-off set is built by `make views` and `make signoff`. The ninth
+routed run's files by sha256 (first 12 hex digits): GDS `cae47035774c`,
+netlist `7f8415ad35bf`, the flow's SPEF `afba36d12d2b`, ECO database
+`13fe44a99a77`. The eighth routed run gave the same four digests.
 
 | view | file |
 |---|---|
