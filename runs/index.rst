@@ -160,7 +160,7 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      -
      -
    * - ninth route: one ``make signoff THREADS=7`` from a clean checkout of f7ccd44 (:doc:`release_1_1`); release 1.1
-     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0), every own script (all pass); databases and figures equal to the eighth route's
+     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0), every own script (all pass); ``--release``: SIGNOFF PASS; databases and figures equal to the eighth route's
      - +15.2
      - 0
      - +6.8

@@ -610,3 +610,9 @@ Sign-off ended in **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna,
 levels), with the rebuilt and record checks passing on the committed views and
 figures, every own script passed, and ``make`` exited 0. Every figure equals
 the eighth routed run's table above.
+
+``signoff run --release --out build/signoff/release`` on the same build, run
+beside its ``make signoff``, ended in **SIGNOFF PASS** (31 passed; not
+applicable: frozen, antenna, levels). ``runs/signoff.csv`` was renewed by the
+eighth run's ``--record`` and its record check passed here, so no further
+``--record`` was run. Release 1.1 is declared at f7ccd44.

@@ -21,7 +21,9 @@ SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
 **Status.** Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from a
 clean checkout of it, with build/ empty (the ninth routed run), ended in
 **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna, levels) with
-every own script passing, and `make` exited 0. It missed one of its own
+every own script passing, and `make` exited 0. `signoff run --release` on that
+build ended in **SIGNOFF PASS** (31 passed, every planted fault caught).
+Release 1.1 is declared at f7ccd44. It missed one of its own
 recovery targets, setup at SS (below). Release 1.0 is commit fc64e59
 ([runs/sixth_route.rst](runs/sixth_route.rst)). The history of each release
 is in [runs/index.rst](runs/index.rst), and release 1.1's in
