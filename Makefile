@@ -17,6 +17,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 export BUILD_DIR := $(BUILD)
 export RTL_FILES
 export LANES
+export THREADS
 
 .PHONY: all synth floorplan place cts route final eco gds views committed-views picture pictures excerpts check early signoff count clean FORCE
 
@@ -49,7 +50,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
     flow/scan_swap.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(COMMON) FORCE
-	$(call stamp,$(shell openroad -version))
+	$(call stamp,THREADS=$(THREADS) $(shell openroad -version))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
@@ -57,7 +58,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl \
     flow/settings/place.tcl flow/settings/scan.tcl constraints/func.sdc $(COMMON) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1
@@ -65,7 +66,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 
 $(STAMPS)/cts: $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl flow/reports.tcl flow/settings/cts.tcl \
     constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
@@ -73,14 +74,14 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 
 $(STAMPS)/route: $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/cts.tcl \
     constraints/func.sdc $(COMMON) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1
 	head -1 $(BUILD)/reports/route.rpt
 
 $(STAMPS)/final: $(BUILD)/route.odb flow/final.tcl $(COMMON) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(THREADS))
 
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1
@@ -89,7 +90,7 @@ $(BUILD)/final.odb: $(STAMPS)/final
 # extraction. Its database, netlist, SPEF and GDS are the ones signed off.
 $(STAMPS)/eco: $(BUILD)/final.odb flow/eco.tcl flow/reports.tcl flow/settings/route.tcl flow/settings/eco.tcl flow/settings/cts.tcl \
     constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
-	$(call stamp)
+	$(call stamp,THREADS=$(THREADS))
 
 # A round whose router stops on a pin without an access point (DRT-1231) lists
 # that pin's net and exits with status 3. A fresh session from the round's

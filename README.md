@@ -114,8 +114,8 @@ build was ended by the out-of-memory killer and took that build with it. On a
 15-core machine, the eighth routed run's `make signoff THREADS=7` took about
 170 minutes of work: 62 to the final stage (routing 46), the ECO stage 59 (two
 sessions), views 6, `signoff run` 32 and the own scripts 10. `THREADS` sets
-OpenROAD's `-threads` flag, and `flow/settings/common.tcl` then sets six threads
-in every stage that opens a database.
+the thread count of every OpenROAD stage, and each stage's stamp holds it, so a
+build at another count starts again from the floorplan.
 
 The project's own checks, for the targets that the sign-off command does not
 measure, are in `scripts/` (see `scripts/README.txt`). The hold-buffer,
