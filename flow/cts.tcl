@@ -227,6 +227,7 @@ estimate_parasitics -placement
 read_mode func
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_hold $hold_margin_ps
+size_scan_in_hold_cells $hold_margin_ps
 
 # An ICG whose test enable is held at 1 passes no edge in OpenSTA, so shift-mode
 # hold is repaired with the test register left free and every gated flop timed.

@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_hold $hold_margin_ps
+size_scan_in_hold_cells $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 

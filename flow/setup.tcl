@@ -169,6 +169,68 @@ proc repair_hold {margin} {
   set_dont_use $cells
 }
 
+# The scan-in port paths have the least setup of any (a 640 ps input budget),
+# and hold repair puts one delay cell on each, whichever fits its miss. On
+# release 1.0's placed database at the clock-tree stage, chain 0's HB4xp67
+# took 76 ps at SS and left hold at FF 14 ps above the margin, which set the
+# worst setup at global route. Each hold cell between a scan input and its
+# chain's first flop is set to the master, of BUFx2 and the hold cells, with
+# the most setup slack that keeps the hold margin at that flop. Timing is
+# read from the current parasitics, in the mode read last.
+proc size_scan_in_hold_cells {margin} {
+  global hold_cells
+  set block [ord::get_db_block]
+  set masters [concat BUFx2_ASAP7_75t_L $hold_cells]
+  set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  foreach bterm [$block getBTerms] {
+    if {![string match south_scan_in* [$bterm getName]]} continue
+    # the repeaters from the port to the first flop's scan input
+    set net [$bterm getNet]
+    set path {}
+    set end ""
+    while {$net ne "NULL"} {
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      if {[llength $loads] != 1} {
+        error "size_scan_in_hold_cells: [$bterm getName] reaches [llength $loads] loads on [$net getName]"
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set end "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"
+        break
+      }
+      lappend path $inst
+      set net [[lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getNet]
+    }
+    if {$end eq "" || ![string match */SI $end]} {
+      error "size_scan_in_hold_cells: [$bterm getName] ends at '$end', not a scan input"
+    }
+    set pin [get_pins $end]
+    foreach inst $path {
+      if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+      set name [$inst getName]
+      set original [[$inst getMaster] getName]
+      set best $original
+      set best_setup [get_property $pin slack_max]
+      set before $best_setup
+      foreach master $masters {
+        if {$master eq $original} continue
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold >= $margin && $setup > $best_setup} {
+          set best $master
+          set best_setup $setup
+        }
+      }
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
+      puts [format "scan-in hold cell %s on %s: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
+        $name [$bterm getName] $original $best $before [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  set_dont_use $cells
+}
+
 # One read without -corner leaves the fast corner on estimated wires: the ECO
 # round's hold at FF differed from sign-off's by up to 25 ps that way.
 proc read_extraction {file} {
