@@ -47,6 +47,7 @@ read_mode func
 # after a round without this step; hold is repaired again after it.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_hold $eco_hold_margin_ps
+size_scan_in_hold_cells $eco_hold_margin_ps 1
 report_check_types -max_slew -max_capacitance -violators
 
 # Cells that kept their master and place are locked while the new ones are

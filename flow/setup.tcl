@@ -177,7 +177,16 @@ proc repair_hold {margin} {
 # chain's first flop is set to the master, of BUFx2 and the hold cells, with
 # the most setup slack that keeps the hold margin at that flop. Timing is
 # read from the current parasitics, in the mode read last.
-proc size_scan_in_hold_cells {margin} {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc size_scan_in_hold_cells {margin {insert 0}} {
   global hold_cells
   set block [ord::get_db_block]
   set masters [concat BUFx2_ASAP7_75t_L $hold_cells]
@@ -226,6 +235,43 @@ proc size_scan_in_hold_cells {margin} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$best] 0]
       puts [format "scan-in hold cell %s on %s: %s to %s, setup %.1f to %.1f ps, hold %.1f ps" \
         $name [$bterm getName] $original $best $before [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+
+    # Hold repair inserts no cell where its own cell (HB4xp67, 76 ps at SS)
+    # would break setup, and left the first flops of chains 2, 4 and 6 at
+    # +2.2 to +6.1 ps of hold at FF in the ECO stage of 013791b (RSZ-0064).
+    # With insert set (the ECO stage, on extracted wires), one more cell goes
+    # ahead of the scan input then, of the master that keeps the margin with
+    # the most setup slack, or else the most hold. The earlier stages repair
+    # on estimates that later stages repair again, and add no cell here.
+    set hold [get_property $pin slack_min]
+    if {$insert && $hold < $margin} {
+      set before_setup [get_property $pin slack_max]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $masters 0]] 0] -load_pins [list $pin] \
+        -buffer_name hold -net_name hold_net
+      # the command numbers the names, so the cell is found as the new driver
+      set end_inst [string range $end 0 [expr {[string last / $end] - 1}]]
+      set driver [driver_of [[[$block findInst $end_inst] findITerm SI] getNet]]
+      if {$driver eq "NULL" || [[$driver getMaster] getName] ne [lindex $masters 0]} {
+        error "size_scan_in_hold_cells: no new cell ahead of $end"
+      }
+      set added [$driver getName]
+      set best ""
+      set best_key {}
+      foreach master $masters {
+        replace_cell [get_cells $added] [lindex [get_lib_cells */$master] 0]
+        set hold_now [get_property $pin slack_min]
+        set setup_now [get_property $pin slack_max]
+        set key [expr {$hold_now >= $margin ? [list 1 $setup_now] : [list 0 $hold_now]}]
+        if {$best eq "" || [lindex $key 0] > [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+          set best $master
+          set best_key $key
+        }
+      }
+      replace_cell [get_cells $added] [lindex [get_lib_cells */$best] 0]
+      puts [format "scan-in hold cell %s added on %s: %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+        $added [$bterm getName] $best $before_setup [get_property $pin slack_max] $hold [get_property $pin slack_min]]
     }
   }
   set_dont_use $cells
