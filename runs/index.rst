@@ -168,10 +168,28 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO's second session; sign-off DRC and LVS pass
      - 7,710.7
 
+   * - tenth route: ``make views THREADS=12`` from a clean checkout of 013791b (:doc:`release_1_2`)
+     - views; ``--record --only size,placement,routing,power,timing``: 12 passed (not committed); no full sign-off
+     - +51.5
+     - 0
+     - +2.2
+     - 0
+     - 0 router markers after the ECO's third session; sign-off routing passes
+     - 7,711.5
+   * - the tenth route's ECO stage again with the flow of 3f784c6, from its final database (:doc:`release_1_2`)
+     - views (committed in the next commit); ``--record --only size,placement,routing,power,timing``: 12 passed, renewed signoff.csv
+     - +37.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers (one session, the two nets of the tenth route's stops listed from its start); sign-off routing passes
+     - 7,711.7
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
 Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
 :doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`,
-:doc:`seventh_route`, :doc:`release_1_0_breakdown`, :doc:`release_1_1`.
+:doc:`seventh_route`, :doc:`release_1_0_breakdown`, :doc:`release_1_1`,
+:doc:`release_1_2`.

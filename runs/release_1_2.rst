@@ -92,5 +92,104 @@ global-route estimate of that path is pessimistic.
 Tenth routed run
 ================
 
-Not yet run to the end; this section is written from the run's logs as it
-goes.
+``make views THREADS=12`` from a clean checkout of 013791b (the first fix and
+the sizing at the clock-tree and global-route stages), build/ empty, took 98
+minutes: synthesis to the clock tree 12, routing 24, the ECO stage 51 (three
+sessions: the router stopped on ``u_corner_turn/_0043_`` and then on
+``u_corner_turn/_0071_`` with DRT-1231, and the third session ended at 0
+markers), views 10. Its clock-tree and global-route lines equal trial M's.
+``signoff run --record --only size,placement,routing,power,timing -j 8``
+on it passed every check it ran (12 passed) and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eighth routed run (release 1.1)
+     - tenth routed run
+   * - setup at SS (ps)
+     - +15.2
+     - **+51.5**
+   * - hold at SS / TT / FF (ps)
+     - +14.7 / - / +6.8
+     - +29.3 / +14.4 / **+2.2**
+   * - ``cell_area_um2``
+     - 7,710.7
+     - 7,711.5
+   * - ``power_mw`` / ``clock_power_mw`` / standard cells (mW)
+     - 95.7 / 5.18 / 19.77
+     - 95.66 / 5.17 / 19.76
+   * - router markers (``router_violations``)
+     - 0
+     - 0
+   * - clock slew (ps), port skew (ps)
+     - 32.4, 22.0
+     - 32.0, 22.5
+
+Setup met the +20 ps target, but hold at FF fell to +2.2 ps, below the +4.0 ps
+target (the specification's limit of 0 is met). The worst hold endpoints after
+the ECO round were the first flops of chains 2, 6 and 4 (+2.2, +2.7 and
++6.1 ps in the flow's report, at the margin of 7 ps). The ECO's hold repair
+found them and inserted nothing (RSZ-0064): its delay cell, HB4xp67, costs
+76 ps at SS, more than their setup slack of 50 to 70 ps. In release 1.1 the
+130 um wires to the first flops had given that hold delay for free. The run
+was not signed off in full (no DRC, LVS, bench or rebuilt check); its
+database and views are not committed.
+
+ECO stage again
+===============
+
+The third fix (3f784c6): ``size_scan_in_hold_cells`` with ``insert`` set, in
+the ECO stage only, puts one more cell ahead of a chain's first flop where the
+scan-in path is still under the hold margin after hold repair, of the master
+(BUFx2 or a hold cell) that keeps the margin with the most setup. The
+clock-tree and global-route stages add no cell, so a build of 3f784c6 equals
+the tenth routed run up to its final database.
+
+The tenth run's ECO stage was run again by hand on a copy of its final
+database and extraction with the flow of 3f784c6 (the proc without the
+``insert`` argument, which does the same in the ECO stage), at 12 threads. To
+save two sessions, the list of nets to route first held from the start the
+two nets on which the tenth run's ECO had stopped; the Makefile's ECO stage
+starts with an empty list. Its log::
+
+    scan-in hold cell hold9837 added on south_scan_in[2]: BUFx2_ASAP7_75t_L, setup 68.6 to 49.9 ps, hold 2.7 to 11.0 ps
+    scan-in hold cell hold9838 added on south_scan_in[4]: BUFx2_ASAP7_75t_L, setup 59.1 to 40.2 ps, hold 6.6 to 15.2 ps
+    scan-in hold cell hold9839 added on south_scan_in[6]: BUFx2_ASAP7_75t_L, setup 66.8 to 48.8 ps, hold 3.2 to 11.0 ps
+    eco: 18 cells added, 37 nets routed again
+    eco: 0 router markers
+    eco: after the round, 0 slew or capacitance misses, worst hold 6.553924096306644
+
+It took 18 minutes. ``make -o build/motion_estimator/eco.odb views
+THREADS=12`` then wrote the GDS and the views, and
+``signoff run --record --only size,placement,routing,power,timing -j 12``
+passed every check it ran (12 passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tenth routed run
+     - ECO stage again
+   * - setup at SS (ps)
+     - +51.5
+     - +37.7
+   * - hold at SS / TT / FF (ps)
+     - +29.3 / +14.4 / +2.2
+     - +29.3 / +14.9 / +6.6
+   * - ``cell_area_um2``
+     - 7,711.5
+     - 7,711.7
+   * - ``power_mw`` / ``clock_power_mw`` (mW)
+     - 95.66 / 5.17
+     - 95.66 / 5.17
+   * - placed cells
+     - 52,937
+     - 52,940
+   * - router markers
+     - 0
+     - 0
+
+Its views and ``runs/signoff.csv`` are committed with the release candidate.
+A clean build of that commit must give the same views, which its rebuilt
+check compares.
