@@ -18,7 +18,11 @@ The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
 (`make picture`) from the GDS of the eighth routed run.
 
-**Status.** Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from a
+**Status.** Commit 61b3cd7 is the candidate for release 1.2, which recovers
+setup at SS (+37.7 ps against +15.2 ps) with release 1.1's RTL and
+constraints ([runs/release_1_2.rst](runs/release_1_2.rst)). Its release build,
+one `make signoff THREADS=12` from a clean checkout, had not ended when this
+was written, so 1.2 is not declared. Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from a
 clean checkout of it, with build/ empty (the ninth routed run), ended in
 **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna, levels) with
 every own script passing, and `make` exited 0. `signoff run --release` on that
@@ -71,16 +75,19 @@ the rest the specification's.
 | Liberty arcs against extracted timing | within 5 ps | 2.1 / 1.9 / 1.9 ps | 2.1 / 1.9 / 1.8 ps | `scripts/liberty_arcs.tcl` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6%, 97.7%; 28 of 30, 18 of 20 | 99.6%, 97.7%; 28 of 30, 18 of 20 | sign-off |
 
-Setup at SS misses the release's own +20 ps target, though the specification's
-limit of 0 is met. The worst path runs from `south_scan_in[0]` (640 ps input
-budget) to the scan input of its chain's first flop, 130 um from the pin,
-through a long buffered wire. The scan chains are ordered again after the clock
-tree, and the first flop of each chain was taken from its own stripe of the
-die, which holds no flop near the south pin beside the SRAM columns. A change
-that takes it from the whole die stands in `flow/scan_stitch.tcl` after the
-release and gave +24.2 ps at the clock-tree stage (against +6.5 ps) and
-+17.8 ps at global route (against +14.2 ps). It has not been routed or signed
-off ([runs/release_1_1.rst](runs/release_1_1.rst)).
+Setup at SS in release 1.1 misses that release's own +20 ps target, though
+the specification's limit of 0 is met. The worst path ran from
+`south_scan_in[0]` (640 ps input budget) to the scan input of its chain's
+first flop, 130 um from the pin. Three changes after the release recover it
+([runs/release_1_2.rst](runs/release_1_2.rst)): each chain starts at the flop
+nearest its scan input over the whole die (185bef4); the hold cells on the
+scan-in paths are sized for setup within the hold margin (013791b), since
+hold repair's HB4xp67 cost 76 ps at SS there; and in the ECO stage one more
+cell goes ahead of a first flop whose scan-in path hold repair left under the
+margin (3f784c6). The tenth routed run (013791b) gave +51.5 ps of setup but
++2.2 ps of hold at FF; its ECO stage run again with 3f784c6 gave +37.7 ps of
+setup and +6.6 ps of hold (sign-off's size, placement, routing, power and
+timing checks only).
 
 ## Using the repository
 
