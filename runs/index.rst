@@ -185,6 +185,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers (one session, the two nets of the tenth route's stops listed from its start); sign-off routing passes
      - 7,711.7
 
+   * - eleventh route: one ``make signoff THREADS=12`` from a clean checkout of 61b3cd7, the release 1.2 candidate (:doc:`release_1_2`)
+     - sign-off, every check (SIGNOFF FAIL on gatesim alone: reset_clk, seed 3; rebuilt and record pass), every own script (all pass); databases equal to the two runs above
+     - +37.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
+     - 7,711.7
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 

@@ -193,3 +193,63 @@ passed every check it ran (12 passed):
 Its views and ``runs/signoff.csv`` are committed with the release candidate.
 A clean build of that commit must give the same views, which its rebuilt
 check compares.
+
+Eleventh routed run: the release build of the candidate
+=======================================================
+
+One ``make signoff THREADS=12`` from a clean checkout of 61b3cd7, build/
+empty, started at 17:27 UTC. Its clock-tree, route and final databases equal
+the tenth routed run's byte for byte; its ECO stage stopped on the same two
+nets (``u_corner_turn/_0043_``, then ``u_corner_turn/_0071_``) and ended at 0
+markers in the third session, and its ECO database equals the ECO-again run's
+(sha256 ``97fc5f09d29c``). GDS ``1995fd15ed55``, netlist ``737d678fd5cf``,
+the flow's SPEF ``40a5aea49d9d``.
+
+Sign-off ended in **SIGNOFF FAIL**: 30 passed (rebuilt and record included),
+not applicable frozen, antenna and levels, and one failed:
+
+    FAIL  gatesim      23 of 24 items passed, 1280 s
+            fail final/test=reset_clk: fails from seed3: BENCH FAIL reset_clk cycle 24487:
+            north traffic without a request, after: case pan: 5376 beats, 2 good frames,
+            0 damaged, 59 records
+
+The bench's ``reset_clk`` case holds ``reset_n`` low for 43 clk cycles while it
+reads a local register over the column bus, and then requires that the north
+neighbour saw no transaction. On the routed netlist, with the simulator's
+random initial values and seed 3, one transaction went north. The same binary
+with seeds 4, 5, 6 and 7 passed this case (runs by hand, 73 s each); the RTL
+bench passed every case and seed, and so did release 1.1's netlist (ninth
+routed run, 24 of 24). The equivalence check passed, with 21 of 23,787
+compare points in ``u_tile_fetch`` resting on 20,000 random cycles. The
+two netlists differ in the scan order, in where hold repair put its buffers,
+and in three buffers on scan-in paths; buffers change no function in a
+simulation without cell delays. The cause is not known: a state that only
+this netlist's random start reaches is likely, but it was not traced. It stays a
+listed miss; the RTL is frozen, and the bench and its cases are locked.
+
+The own scripts, in that ``make signoff``:
+
+    slvt_share: PASS, 779 of 52940 standard cells SLVT (1.5%), limit 35%
+    pin_match lef: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    pin_match gds: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    clock_tree slow: PASS, axil_clk 237.2/37.6 ps, clk 319.3/45.8 ps (insertion/skew, limits 350/80 ps, SPEF)
+    clock_tree fast: PASS, axil_clk 180.1/41.3 ps, clk 225.4/39.9 ps (insertion/skew, limits 350/80 ps, SPEF)
+    xcheck_reset: PASS, 0 of 19 control outputs unknown
+    scan_shift: PASS, 8 of 8 chains shift in exactly their length (965/965/965/965/965/965/965/271 flops)
+    abutted_timing func fast: PASS, northward setup 1405.5, northward hold 118.8, southward setup 1401.5, southward hold 157.7 ps
+    abutted_timing shift fast: PASS, northward setup 4516.6, northward hold 118.8, southward setup 4583.5, southward hold 157.7 ps
+    liberty_arcs: PASS, worst SS 2.1 ps, TT 1.9 ps, FF 1.8 ps (limit 5.0 ps)
+
+The abutted-timing runs at SS passed too. ``make`` exited 2 (sign-off's
+failure) after 148.5 minutes.
+
+Figures from its sign-off: setup at SS +37.7 ps; hold at SS / TT / FF
++29.3 / +14.9 / +6.6 ps; ``cell_area_um2`` 7,711.7; ``power_mw`` 95.66 of
+which macros 75.90 and the clock network 5.17 (standard cells 19.76 mW);
+52,940 placed cells; IR drop 0.83% (5.8 mV); clock slew 32.0 ps, port skew
+22.4 ps; scan shift setup +3,898.1 ps; mutants 93.3% and 90.0%. Hold
+buffers: 1,072 by ``scripts/area_power_breakdown.tcl`` on the ECO-again run's
+database, which has this run's digest.
+
+Because sign-off failed, release 1.2 is not declared. Every recovery target
+of release 1.1 is met by this build, setup at SS included.
