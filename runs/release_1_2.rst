@@ -253,3 +253,8 @@ database, which has this run's digest.
 
 Because sign-off failed, release 1.2 is not declared. Every recovery target
 of release 1.1 is met by this build, setup at SS included.
+
+``signoff run --release -j 4 --out build/signoff/release`` on the same build,
+run beside its sign-off run, also ended in **SIGNOFF FAIL**: 30 passed, failed
+gatesim (23 of 24, the same case and seed), not applicable frozen, antenna and
+levels.
