@@ -15,7 +15,7 @@ PROBE = "scripts/power_up_probe.sv"
 MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_256x256.v", "sim/fakeram_256x128.v"]
 # edge 1 is A0: the bench holds south_axil_reset_n low from time zero
 EDGE_A2 = 3
-TRANSFER = re.compile(r"^PROBE transfer edge (\d+) time_ps (\d+) write_count (\d+) read_count (\d+) north_reset_n (\S+)$")
+TRANSFER = re.compile(r"^PROBE transfer edge (\d+) write_count (\d+) read_count (\d+) north_reset_n (\S+)$")
 RST = re.compile(r"^PROBE rst edge (\d+)$")
 
 

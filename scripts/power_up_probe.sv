@@ -19,8 +19,8 @@ module power_up_probe (
     edges++;
     #0.1;
     if (write_count != last_write || read_count != last_read)
-      $display("PROBE transfer edge %0d time_ps %0d write_count %0d read_count %0d north_reset_n %b",
-               edges, int'($realtime * 1000.0), write_count, read_count, reset_n);
+      $display("PROBE transfer edge %0d write_count %0d read_count %0d north_reset_n %b",
+               edges, write_count, read_count, reset_n);
 `ifndef POWER_UP_PROBE_NETLIST
     if (!rst_seen && motion_estimator_tb.dut.u_column_slice.rst === 1'b1) begin
       rst_seen = 1;
