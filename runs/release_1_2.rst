@@ -258,3 +258,79 @@ of release 1.1 is met by this build, setup at SS included.
 run beside its sign-off run, also ended in **SIGNOFF FAIL**: 30 passed, failed
 gatesim (23 of 24, the same case and seed), not applicable frozen, antenna and
 levels.
+
+Cause of the gate-level failure
+===============================
+
+The bench's north neighbour takes its reset from the macro's
+``north_axil_reset_n``, which is a flop (``~rst`` of the column slice's reset
+synchronizer, one edge later). The bench holds ``south_axil_reset_n`` low from
+time zero, so the first rising ``axil_clk`` edge is A0 of the reset sequence in
+the interface document, and the logic is in reset only from A3. Until then
+every flop of the domain holds its start value, ``north_axil_reset_n`` and the
+north valid flops included, and the specification lets a transfer complete up
+to A2. From some random starts the neighbour sees its reset high and a valid
+high at A1 or A2 and counts a transfer. The ``reset_clk`` case requires, some
+24,000 cycles later, that the neighbour has counted no transfer since time
+zero, so it judges an output before the reset has acted.
+
+``scripts/power_up_probe.py`` binds a probe into the bench's north neighbour
+(RTL, the bench and its cases as locked) and ran ``reset_clk`` from 300 random
+starts (``+verilator+rand+reset+2``, seeds 1 to 300, as a gate-level run gives
+them) and from all ones (runs/power_up_probe_reset_clk.txt):
+
+    power_up_probe: PASS, +test=reset_clk: 301 starts, 22 failed, 22 with a north
+    transfer before edge A3 (edges 1 to 3), 22 of the failures among them, 0 with a
+    transfer from A3 on, 0 unread; rst first seen high at edges [1, 2, 3]
+
+Every failure is "north traffic without a request" at cycle 24487, with its
+only north transfer at edge 2 (A1) or 3 (A2); no start gave a transfer later,
+and no passing start gave one at all. Seed 2 is among the failing RTL
+starts: sign-off's RTL bench runs without random starts, and its gate-level
+runs draw their random values in the netlist's own order, so seed N of a
+netlist is not seed N of the RTL. The other eleven cases ran from 40 random
+starts each on the same RTL build (by hand, seeds 1 to 40): none failed.
+
+On the routed netlist, the same probe (with ``-DPOWER_UP_PROBE_NETLIST``,
+which leaves out the RTL-only synchronizer line) was compiled by hand with
+the gate-level build command that sign-off wrote for the final netlist of the
+twelfth routed run (below), and ran ``reset_clk`` from seeds 1 to 7 and all
+ones: seed 3 failed with one read counted at edge 2 (A1) and nothing after,
+and the other seven passed.
+
+So the failure is the bench's, and whether a netlist passes this case depends
+on where its random start puts the few flops of the column slice: release
+1.0's and 1.1's netlists passed it from sign-off's three starts, and the
+candidate's fails it from one. Neither the RTL (frozen) nor the bench (locked)
+was changed. A bench that took the neighbour's counts after the opening
+reset, or counted only after the neighbour had seen its reset low, would
+judge the case from reset on; the bench is locked, so the item stands on
+signoff/pending:
+
+    motion_estimator:gatesim:final/test=reset_clk  the locked bench counts north
+    column-bus transfers from time zero, before the reset has acted ...
+
+Twelfth routed run: the candidate rebuilt on a new machine
+==========================================================
+
+The build machine was replaced (15 cores, 48 GB, OpenROAD 26Q2, Verilator
+5.046), with build/ and every earlier database gone. One
+``make signoff THREADS=12`` from a clean checkout of 6d831b9 (the flow of
+61b3cd7; later commits changed records only), build/ empty, started at 21:20
+UTC and took 136 minutes. Its ECO stage stopped on the same two nets as the
+eleventh run's and ended at 0 markers in the third session. Every database
+and view has the eleventh run's digest: ECO database ``97fc5f09d29c``, GDS
+``1995fd15ed55``, netlist ``737d678fd5cf``, the flow's SPEF
+``40a5aea49d9d``. So the flow repeats across machines at a fixed thread
+count.
+
+Sign-off ended as the eleventh run's did, in **SIGNOFF FAIL**: 30 passed
+(lock and record included), not applicable frozen, antenna and levels, and
+gatesim 23 of 24 with the same item (``final/test=reset_clk``, seed 3,
+cycle 24487). Every figure of report.json equals the eleventh run's (setup
++37.7 ps at SS, hold +29.3 / +14.9 / +6.6 ps at SS / TT / FF,
+``cell_area_um2`` 7,711.7, ``power_mw`` 95.66, ``clock_power_mw`` 5.17), and
+every own script passed with the eleventh run's figures (slvt 779 of 52,940;
+pin match 0 nm in LEF and GDS; clock tree SS clk 319.3/45.8 ps, axil_clk
+237.2/37.6 ps; xcheck 0 of 19; scan shift 8 of 8; seam hold +118.8 ps;
+Liberty arcs 2.1 / 1.9 / 1.8 ps). ``make`` exited 2.
