@@ -194,6 +194,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
      - 7,711.7
 
+   * - twelfth route: one ``make signoff THREADS=12`` from a clean checkout of 6d831b9 on a new machine, the candidate's flow (:doc:`release_1_2`)
+     - sign-off, every check (SIGNOFF FAIL on the same gatesim item; traced to the bench, :doc:`release_1_2`), every own script (all pass); every database and view equal to the eleventh route's; again at 437e589 with the item on signoff/pending: SIGNOFF OPEN, ``make`` exit 0
+     - +37.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
+     - 7,711.7
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 

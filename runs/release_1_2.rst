@@ -334,3 +334,20 @@ every own script passed with the eleventh run's figures (slvt 779 of 52,940;
 pin match 0 nm in LEF and GDS; clock tree SS clk 319.3/45.8 ps, axil_clk
 237.2/37.6 ps; xcheck 0 of 19; scan shift 8 of 8; seam hold +118.8 ps;
 Liberty arcs 2.1 / 1.9 / 1.8 ps). ``make`` exited 2.
+
+With the item on signoff/pending (437e589), ``make signoff THREADS=12`` ran
+again in the same build folder: every stage's stamp was unchanged, so it
+rebuilt only the views (equal byte for byte to the committed ones) and ran
+sign-off and the own scripts, in 47 minutes. It ended in **SIGNOFF OPEN**
+(not signed off): 30 passed, open gatesim (the same item, seed 3, with the
+pending row's reason), not applicable frozen, antenna and levels; every own
+script passed with the figures above, and ``make`` exited 0.
+``signoff run --release`` was not run on it: the release bars allow nothing
+open, so it would fail on this item. ``signoff run --record`` was not run
+either; runs/signoff.csv stays the ECO-again run's, whose figures this build
+repeats.
+
+``scripts/power_up_probe.py`` was seen to fail on a bad input:
+``--plusargs "+test=no_such_case" --starts 3`` gave
+``power_up_probe: FAIL ... 4 starts, 4 failed`` (the bench's "unknown test"
+failure is not a transfer before A3) and exit 1.

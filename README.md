@@ -16,23 +16,28 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
-(`make picture`) from the GDS of the eighth routed run.
+(`make picture`) from the GDS of the twelfth routed run (the release 1.2
+candidate).
 
-**Status.** Commit 61b3cd7, the candidate for release 1.2, meets every
-recovery target of release 1.1, setup at SS included (+37.7 ps against
-+15.2 ps), with release 1.1's RTL and constraints. Its release build, one
-`make signoff THREADS=12` from a clean checkout (the eleventh routed run),
-ended in **SIGNOFF FAIL** on one of 24 gate-level simulations (the bench's
-`reset_clk` case with seed 3 saw a column-bus transaction go north) with
-every other check passing, so release 1.2 is not declared
-([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from a
-clean checkout of it, with build/ empty (the ninth routed run), ended in
+**Status.** Release 1.1 is commit f7ccd44. One `make signoff THREADS=7` from
+a clean checkout of it, with build/ empty (the ninth routed run), ended in
 **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna, levels) with
-every own script passing, and `make` exited 0. `signoff run --release` on that
-build ended in **SIGNOFF PASS** (31 passed, every planted fault caught).
-Release 1.1 is declared at f7ccd44. It missed one of its own
-recovery targets, setup at SS (below). Release 1.0 is commit fc64e59
-([runs/sixth_route.rst](runs/sixth_route.rst)). The history of each release
+every own script passing, and `make` exited 0; `signoff run --release` on that
+build ended in **SIGNOFF PASS**. It missed one of its own recovery targets,
+setup at SS (below). Release 1.0 is commit fc64e59
+([runs/sixth_route.rst](runs/sixth_route.rst)).
+
+The candidate for release 1.2 (the flow of 61b3cd7) meets every recovery
+target, setup at SS included (+37.7 ps), with release 1.1's RTL and
+constraints. Its build (the twelfth routed run, with the eleventh's digests)
+ends in **SIGNOFF OPEN**, not signed off: one gate-level run of the bench's
+`reset_clk` case, from one random start, counts a column-bus transfer that the
+macro made before its reset had acted, and the case requires none from time
+zero. The RTL bench fails the same way from 22 of 301 random starts, so this
+is the bench's fault, and release 1.1's netlist passed it only by its random
+draw. The bench is locked and the RTL frozen, so the item stands on
+signoff/pending and release 1.2 is not declared
+([runs/release_1_2.rst](runs/release_1_2.rst)). The history of each release
 is in [runs/index.rst](runs/index.rst), and release 1.1's in
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
@@ -47,7 +52,9 @@ flow with release 1.0's views; the routed databases are equal byte for byte)
 `signoff run signoff/motion_estimator.toml` inside that `make signoff`. The
 release 1.2 candidate's figures are from the eleventh routed run, one
 `make signoff THREADS=12` from a clean checkout of 61b3cd7, which failed
-sign-off on one gate-level simulation
+sign-off on one gate-level simulation; the twelfth routed run, a clean
+checkout of 6d831b9 on a new machine, gave the same databases, views and
+figures, and with that item on signoff/pending ended in SIGNOFF OPEN
 ([runs/release_1_2.rst](runs/release_1_2.rst)); its hold-buffer count is from
 the ECO database of the run before it, which has the same sha256. The
 first ten rows are the recovery targets of release 1.1 against release 1.0,
@@ -76,7 +83,7 @@ the rest the specification's.
 | routing layers | signals M1 to M7 | M2 to M7, supply pins on M7 | M2 to M7, supply pins on M7 | M2 to M7, supply pins on M7 | sign-off |
 | static IR drop | at most 3% per rail | VDD 1.28%, 103.2 mW | VDD 0.83% (5.8 mV), 95.7 mW | VDD 0.83% (5.8 mV), 95.7 mW | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass | pass (DRC on 118 of 588 windows) | pass (DRC on 118 of 588 windows) | sign-off |
-| equivalence, gate-level simulation | proved; every run | pass; 24 of 24 | pass; 24 of 24 | pass; **23 of 24, failed** (reset_clk, seed 3) | sign-off |
+| equivalence, gate-level simulation | proved; every run | pass; 24 of 24 | pass; 24 of 24 | pass; **23 of 24, open** (reset_clk, seed 3: the bench counts a transfer made before the reset acts; signoff/pending) | sign-off |
 | north and south pin match | to the nanometre | 118 pairs, 0 nm | 118 pairs, 0 nm, LEF and GDS | 118 pairs, 0 nm, LEF and GDS | `scripts/pin_match.py` |
 | scan shift through every chain | every chain | 8 of 8 | 8 of 8 (7 x 965 and 271 flops) | 8 of 8 (7 x 965 and 271 flops) | `scripts/scan_shift.py` |
 | control outputs known after reset | none unknown | 0 of 19 | 0 of 19 | 0 of 19 | `scripts/xcheck_reset.py` |
@@ -137,6 +144,9 @@ The project's own checks, for the targets that the sign-off command does not
 measure, are in `scripts/` (see `scripts/README.txt`). The hold-buffer,
 clock-tree and power breakdown of a build is printed by
 `BREAKDOWN_ODB=... BREAKDOWN_SDC=constraints/func.sdc [BREAKDOWN_SPEF=... BREAKDOWN_ACTIVITY=...] openroad -no_init -exit scripts/area_power_breakdown.tcl`.
+`python3 scripts/power_up_probe.py` runs the RTL bench's `reset_clk` case from
+300 random starts with a probe on the north neighbour, and shows which
+failures come from a transfer before the reset acts.
 The reference model is `model/` (`python3 -m model.estimator tests/cases/CASE`),
 and its cases are written by `tests/cases/gen_cases.py`. Unit benches are in
 `tests/unit/`. Runs are recorded in [runs/index.rst](runs/index.rst).
