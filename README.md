@@ -116,7 +116,7 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 14 minutes (12 min 24 s for commit 61b3cd7, from a clean clone with an empty HOME, at the lowest priority beside the eleventh routed run).
+`make check`, in about 14 minutes (13 min 0 s for commit e074d80, from a clean clone with an empty HOME, alone on a 15-core machine).
 
 | target | what it does |
 |---|---|
