@@ -413,6 +413,17 @@ of the domain completes a transfer from A3 to B3. The readies are high again
 from the cycle after B3, so a beat or request that is valid at B4 is accepted
 at B4. The internal sequence is given in the specification.
 
+After power-up the flops hold no defined value. Until a domain's first reset
+has acted, each handshake output of that domain (the readies and valids of
+both streams and of both column buses) keeps its power-up value up to A2, and
+``north_axil_reset_n`` up to A3. A transfer can therefore complete before the
+first reset has acted, and ``north_axil_reset_n`` can be low for up to three
+cycles before its first low of at least four, which starts in the cycle after
+A3. The chip must hold ``reset_n`` and ``south_axil_reset_n`` low from
+power-up for at least four cycles of their clocks, as for every reset, and
+must not act on a transfer that the macro makes before the first A3 of that
+domain.
+
 Reset of the clk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -84,6 +84,13 @@ patch = "tests/faults/unreset_write_hold.patch"
 command = "python3 scripts/xcheck_reset.py"
 says = "xcheck_reset: FAIL, 1 of 19 control outputs unknown"
 
+# the bench's north neighbour counts from its first reset, so a request that
+# the slice makes on its own after that reset must still fail the case
+[[fault]]
+name = "north_request_without_south"
+patch = "tests/faults/north_request_without_south.patch"
+fails = "bench:run/test=reset_clk"
+
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/tie_scan_enable.py build/motion_estimator/eco.v"

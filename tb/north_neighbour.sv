@@ -46,6 +46,14 @@ module north_neighbour (
   logic [11:0] pending_read_address = 0;
   int          read_delay = 0;
   logic [15:0] random_state = 16'h4A3B;
+  // Until the first reset has acted, the macro's column-bus outputs and
+  // reset_n (its north_axil_reset_n) hold their power-up values, which may
+  // include a low of up to three edges. The first reset is the first low of
+  // at least four edges, the shortest the interface specification allows
+  // (Resets). Until it, the neighbour stays in reset, counts no transfer and
+  // checks no master rule.
+  int          reset_low_edges = 0;
+  logic        reset_seen = 0;
 
   logic        next_awready = 0;
   logic        next_wready = 0;
@@ -110,9 +118,13 @@ module north_neighbour (
 
   always begin
     @(posedge axil_clk);
+    if (!reset_seen) begin
+      reset_low_edges = !reset_n ? reset_low_edges + 1 : 0;
+      reset_seen = reset_low_edges >= 4;
+    end
 
     // master rules
-    if (checking && reset_n) begin
+    if (checking && reset_n && reset_seen) begin
       if (previous_awvalid && !previous_awready && (!awvalid || awaddr != previous_awaddr))
         complain("awvalid or awaddr changed before awready");
       if (previous_wvalid && !previous_wready && (!wvalid || wdata != previous_wdata || wstrb != previous_wstrb))
@@ -135,7 +147,7 @@ module north_neighbour (
     previous_arready = arready;
     previous_araddr = araddr;
 
-    if (!reset_n) begin
+    if (!reset_n || !reset_seen) begin
       address_held = 0;
       data_held = 0;
       write_pending = 0;
