@@ -47,8 +47,11 @@ Trials
 ======
 
 Each trial ran the clock-tree stage and the global-route part of the route
-stage (``grprobe2.tcl``, outside the repository) on release 1.0's placed
-database, with four or six threads. The slacks are the flow's estimates.
+stage on release 1.0's placed database, with four or six threads, by a probe
+script (``grprobe2.tcl``) that was never committed and is lost. The figures of
+trials J to M therefore cannot be remade from the repository, and stand only
+as the reason for the choices; the routed runs below, which are one
+``make`` each from a commit, can. The slacks are the flow's estimates.
 
 .. list-table::
    :header-rows: 1
