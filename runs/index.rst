@@ -203,6 +203,23 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
      - 7,711.7
 
+   * - the twelfth route's build with the bench of e99afef, ``signoff run --only lock,bench,faults,gatesim`` and ``--only coverage,mutants`` (:doc:`release_1_2`)
+     - bench 16 of 16, gatesim 24 of 24 (reset_clk from seed 3 included), faults 3 of 3 with the new planted fault, coverage and mutants as before; no layout stage ran
+     - +37.7
+     - 0
+     - +6.6
+     - 0
+     - 0 (the twelfth route's database)
+     - 7,711.7
+   * - thirteenth route: one ``make signoff THREADS=12`` from a clean checkout of d7bae37 (:doc:`release_1_2`); release 1.2
+     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0), every own script (all pass); ``--release``: SIGNOFF PASS (faults 11 of 11); every database and view equal to the eleventh and twelfth routes'
+     - +37.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
+     - 7,711.7
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 

@@ -354,3 +354,160 @@ repeats.
 ``--plusargs "+test=no_such_case" --starts 3`` gave
 ``power_up_probe: FAIL ... 4 starts, 4 failed`` (the bench's "unknown test"
 failure is not a transfer before A3) and exit 1.
+
+The bench's first reset
+=======================
+
+For release 1.2 the two bench files were opened for one change: the north
+neighbour judges column-bus traffic from its first reset on. The RTL, the
+flow, the constraints and the cases are those of the candidate (61b3cd7).
+
+The interface specification (Resets) now says what the outputs do after
+power-up: until a domain's first reset has acted, its handshake outputs keep
+their power-up values up to A2 and ``north_axil_reset_n`` up to A3, so
+``north_axil_reset_n`` can be low for up to three cycles before its first low
+of at least four; the chip must hold both reset pins low from power-up for at
+least four cycles and must not act on a transfer made before the first A3.
+
+The first rule written counted from the first edge at which the neighbour
+sees its reset low. ``scripts/power_up_probe.py`` on the RTL (reset_clk, 300
+random starts and all ones, with that rule as
+``runs/probes/neighbour_first_low.patch``) failed it from 11 of 301 starts
+(runs/power_up_probe_first_low.txt), each with one transfer counted at edge 3
+(A2), which the specification allows. The neighbour raises a ready only at an
+edge after one that it spent out of reset, so in each of them
+``north_axil_reset_n`` was low at edge 1 (its power-up value, taken for a
+reset) and high at edges 2 and 3. These are the 11 starts of the earlier 22
+whose transfer was at edge 3; the 11 with a transfer at edge 2 (A1) passed.
+So the bench takes as its first reset the first low of ``reset_n`` that lasts
+at least four edges, the shortest reset that the specification allows; a
+power-up low that ends sooner lasts at most three (edges 1 to 3, when the
+synchronizer's three flops start in reset and the output flop low). Until
+then the neighbour stays in reset, counts no transfer and checks no master
+rule. Nothing else in the bench changed, and no case changed. The whole
+diff against release 1.1's bench (``git diff f7ccd44 e99afef -- tb/``)::
+
+    --- a/tb/north_neighbour.sv
+    +++ b/tb/north_neighbour.sv
+    @@ -46,6 +46,14 @@ module north_neighbour (
+       logic [11:0] pending_read_address = 0;
+       int          read_delay = 0;
+       logic [15:0] random_state = 16'h4A3B;
+    +  // Until the first reset has acted, the macro's column-bus outputs and
+    +  // reset_n (its north_axil_reset_n) hold their power-up values, which may
+    +  // include a low of up to three edges. The first reset is the first low of
+    +  // at least four edges, the shortest the interface specification allows
+    +  // (Resets). Until it, the neighbour stays in reset, counts no transfer and
+    +  // checks no master rule.
+    +  int          reset_low_edges = 0;
+    +  logic        reset_seen = 0;
+     
+       logic        next_awready = 0;
+       logic        next_wready = 0;
+    @@ -110,9 +118,13 @@ module north_neighbour (
+     
+       always begin
+         @(posedge axil_clk);
+    +    if (!reset_seen) begin
+    +      reset_low_edges = !reset_n ? reset_low_edges + 1 : 0;
+    +      reset_seen = reset_low_edges >= 4;
+    +    end
+     
+         // master rules
+    -    if (checking && reset_n) begin
+    +    if (checking && reset_n && reset_seen) begin
+           if (previous_awvalid && !previous_awready && (!awvalid || awaddr != previous_awaddr))
+             complain("awvalid or awaddr changed before awready");
+           if (previous_wvalid && !previous_wready && (!wvalid || wdata != previous_wdata || wstrb != previous_wstrb))
+    @@ -135,7 +147,7 @@ module north_neighbour (
+         previous_arready = arready;
+         previous_araddr = araddr;
+     
+    -    if (!reset_n) begin
+    +    if (!reset_n || !reset_seen) begin
+           address_held = 0;
+           data_held = 0;
+           write_pending = 0;
+
+With this bench, ``scripts/power_up_probe.py --all --starts 100`` ran every
+one of the twelve cases from seeds 1 to 100 and from all ones (1,212 runs):
+every run passed, and none had a transfer counted before A3
+(runs/power_up_probe_all.txt). The rule leans on the specification's
+four-cycle minimum: a case whose first column-bus reset were shorter would
+leave the neighbour in reset for good, and its column-bus checks would then
+fail, not pass. Every case opens with the bench's reset of 12 ``clk`` cycles
+(six ``axil_clk`` cycles).
+
+The check still catches a request made after the first reset: the planted
+fault ``north_request_without_south`` (tests/faults/, a ``[[fault]]`` entry
+that expects ``bench:run/test=reset_clk`` to fail) makes the column slice
+send one north read after each column-bus reset with ``rready`` low. In
+``signoff run --only faults`` on the twelfth routed run's build it was caught:
+the neighbour's master rule fired first ("rready low while a forwarded read
+waits for its response", 22 us), and the case's count check after it ("north
+traffic without a request", cycle 24487). A first version of the fault that
+raised ``rready`` too was caught earlier, by the bench's south-side check
+("read response without a read"), which does not exercise the neighbour, so
+the fault leaves ``rready`` low.
+
+Runs of the new bench before the release build, in the twelfth routed run's
+build folder with the working tree of e99afef, each with its own ``--out``:
+``--only lock,bench,faults,gatesim``: bench 16 of 16, gatesim 24 of 24 on the
+twelfth run's netlist (seed 3 of ``reset_clk`` included), faults 3 of 3 (with
+the first version of the new fault; ``--only faults`` again with the
+committed one: 3 of 3);
+``--only coverage,mutants``: coverage 3 of 3, mutants 28 of 30 and 18 of 20,
+as before. The reset_clk row left signoff/pending, which is empty.
+
+Thirteenth routed run: the release build
+========================================
+
+One ``make signoff THREADS=12`` from a clean checkout of d7bae37 (the bench
+of e99afef, and records after it), build/ empty, on the machine of the
+twelfth run, started at 01:17 UTC and took 125 minutes: synthesis and
+floorplan 1, placement 9, clock tree 3, routing 23, final 1, the ECO stage 46
+(stopped on ``u_corner_turn/_0043_`` and then ``u_corner_turn/_0071_``, 0
+markers in the third session, as in the eleventh and twelfth runs), GDS and
+views 8, ``signoff run`` 24 and the own scripts 10 (minutes from the files'
+times). The clock-tree, route and final databases equal the twelfth run's
+byte for byte, and every hand-off file has the eleventh run's digest: ECO
+database ``97fc5f09d29c``, GDS ``1995fd15ed55``, netlist ``737d678fd5cf``,
+the flow's SPEF ``40a5aea49d9d``. The flow did not change, and the bench is
+read by sign-off only, so nothing else was expected.
+
+Sign-off ended in **SIGNOFF PASS**: 31 passed (lock, bench 16 of 16, gatesim
+24 of 24, faults 3 of 3, rebuilt 9 of 9 and record 29 of 29 among them), not
+applicable frozen (nothing frozen), antenna (the kit has no antenna rules)
+and levels (no hardened block). ``make`` exited 0. Every own script passed:
+
+    slvt_share: PASS, 779 of 52940 standard cells SLVT (1.5%), limit 35%
+    pin_match lef: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    pin_match gds: PASS, 118 pairs, largest x offset 0 nm, 0 misses
+    clock_tree slow: PASS, axil_clk 237.2/37.6 ps, clk 319.3/45.8 ps (insertion/skew, limits 350/80 ps, SPEF)
+    clock_tree fast: PASS, axil_clk 180.1/41.3 ps, clk 225.4/39.9 ps (insertion/skew, limits 350/80 ps, SPEF)
+    xcheck_reset: PASS, 0 of 19 control outputs unknown, ...
+    scan_shift: PASS, 8 of 8 chains shift in exactly their length (965/965/965/965/965/965/965/271 flops), ...
+    abutted_timing func slow: PASS, northward setup 1213.9, northward hold 232.1, southward setup 1103.6, southward hold 311.0 ps
+    abutted_timing func fast: PASS, northward setup 1405.5, northward hold 118.8, southward setup 1401.5, southward hold 157.7 ps
+    abutted_timing shift slow: PASS, northward setup 4282.1, northward hold 213.9, southward setup 4285.6, southward hold 311.0 ps
+    abutted_timing shift fast: PASS, northward setup 4516.6, northward hold 118.8, southward setup 4583.5, southward hold 157.7 ps
+    liberty_arcs: PASS, worst SS 2.1 ps, TT 1.9 ps, FF 1.8 ps, ... (limit 5.0 ps)
+
+Figures from its sign-off, equal to the eleventh run's: setup at SS
++37.7 ps; hold at SS / TT / FF +29.3 / +14.9 / +6.6 ps; ``cell_area_um2``
+7,711.7; ``power_mw`` 95.66, of which macros 75.90 and the clock network
+5.17 (standard cells 19.76 mW); 52,940 placed cells; IR drop 0.83% (5.8 mV);
+clock slew 32.0 ps, port skew 22.4 ps; scan shift setup +3,898.1 ps; lines
+99.6%, branches 97.7%; mutants 28 of 30 and 18 of 20. The RTL comparison
+notes, as before, that 21 of 23,787 compare points (in ``u_tile_fetch``) rest
+on 20,000 random cycles, not on a proof, and the DRC deck ran on 118 of the
+die's 588 windows. Hold buffers: 1,072 (``scripts/area_power_breakdown.tcl``
+on this run's ECO database). The record check passed on runs/signoff.csv, so
+no figure moved and ``--record`` was not run.
+
+``signoff run --release -j 6 --out build/signoff/release`` on the same build,
+started beside the ``make signoff`` once its views were written (03:03 to
+03:49 UTC), ended in **SIGNOFF PASS**: 31 passed, faults 11 of 11 (the
+release faults and ``north_request_without_south``), record 29 of 29, not
+applicable frozen, antenna and levels; signoff/pending is empty. Release 1.2
+is declared at d7bae37.
