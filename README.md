@@ -84,7 +84,7 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 14 minutes.
+`make check`, in about 13 minutes (12 min 44 s for commit fde7735, from a clean clone with an empty HOME, alone on a 15-core machine).
 
 | target | what it does |
 |---|---|
