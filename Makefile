@@ -19,7 +19,8 @@ export RTL_FILES
 export LANES
 export THREADS
 
-.PHONY: all synth floorplan place cts route final eco gds views committed-views picture pictures excerpts check early signoff count clean FORCE
+.PHONY: all synth floorplan place cts route final eco gds views committed-views picture pictures excerpts check early signoff \
+  signoff-base count clean eco1-source eco1-synth eco1 eco1-views eco1-committed-views signoff-eco1 FORCE
 
 all: gds
 
@@ -35,7 +36,7 @@ gds: $(BUILD)/eco.gds
 # A stage redoes its work when the content of its inputs changes. Each stamp
 # holds their checksums and is rewritten only when these differ.
 define stamp
-	@mkdir -p $(STAMPS) $(LOGS)
+	@mkdir -p $(@D) $(dir $(@D))logs
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo "$(1)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -122,28 +123,31 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 # the technology file finds its LEFs from the DEF's folder
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-$(BUILD)/eco.gds: $(BUILD)/eco.odb flow/gds_zero_dates.py
+%/eco.gds: %/eco.odb flow/gds_zero_dates.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --reference-dir $(BUILD) \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) \
 	  --lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram_256x128.lef
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/eco.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/eco.def \
 	  -rd in_files="$(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/stream.log 2>&1
 	$(PYTHON_EXE) flow/gds_zero_dates.py $@
 
 # hand-off views: GDS, abstract LEF, Liberty at three corners (late and early),
 # netlist, SPEF, and a stand-alone SDC for each mode
-views: $(BUILD)/eco.gds
+define views
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(LOGS)/views_slews_$$corner.log 2>&1 || exit 1; \
-	  VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(1) VIEW_CORNER=$$corner VIEW_PASS=slews $(OPENROAD) flow/views.tcl > $(1)/logs/views_slews_$$corner.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(1) VIEW_CORNER=$$corner VIEW_PASS=model $(OPENROAD) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 	for mode in func shift; do \
-	  VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(LOGS)/views_sdc_$$mode.log 2>&1 || exit 1; \
+	  BUILD_DIR=$(1) VIEW_MODE=$$mode $(OPENROAD) flow/views_sdc.tcl > $(1)/logs/views_sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	ls $(BUILD)/views
+	ls $(1)/views
+endef
+views: $(BUILD)/eco.gds
+	$(call views,$(BUILD))
 
 # the text views that are committed, as make views builds them
 VIEW_FILES := $(DESIGN).lef $(foreach corner,SS TT FF,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner)_early.lib) \
@@ -151,6 +155,41 @@ VIEW_FILES := $(DESIGN).lef $(foreach corner,SS TT FF,$(DESIGN)_$(corner).lib $(
 committed-views: views
 	mkdir -p views
 	for file in $(VIEW_FILES); do cp $(BUILD)/views/$$file views/ || exit 1; done
+
+# Functional ECO 1 on the release 1.2 database. The patch goes into a copy of
+# the RTL and bench, whose synthesis is the equivalence reference; rtl/ and tb/
+# stay as released, so the stages above still rebuild release 1.2.
+ECO := eco1
+ECO_BUILD := build/$(DESIGN)_$(ECO)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(ECO_STAMPS)/source: eco/$(ECO).patch design.json $(RTL_FILES) $(BENCH_FILES) FORCE
+	$(call stamp,$(ECO))
+
+$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/$(ECO).patch
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
+
+eco1-source: $(ECO_SOURCE)/design.json
+
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/design.json flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
+	$(call stamp,LANES=$(LANES) $(shell yosys -V))
+
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
+	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1
+	grep "Chip area for top module" $(ECO_BUILD)/synth_stat.txt
+
+eco1-synth: $(ECO_BUILD)/synth.v
 
 # the routed layout's picture for the README
 picture: $(BUILD)/eco.gds

@@ -240,8 +240,8 @@ each other instance takes its number from its southern neighbour.
 
 ``south_frame_sync`` is a level, sampled on ``axil_clk``. It must stay high and
 low for at least one cycle each. Each rising edge is counted in
-``FRAME_SYNC_COUNT``, and ``north_frame_sync`` repeats the level one edge
-later.
+``FRAME_SYNC_COUNT`` at the edge after the first edge at which the pin is
+sampled high, and ``north_frame_sync`` repeats the level one edge later.
 
 ``north_axil_reset_n`` passes the column-bus reset north, and each instance of
 the column resets its column bus four edges after its southern neighbour. Its
@@ -262,7 +262,7 @@ Each instance has the registers below at offsets of address bits 9:0. All are
 ======  =====================  ======  ===========  ========  ==============================================
 offset  name                   access  reset value  reset by  content
 ======  =====================  ======  ===========  ========  ==============================================
-0x000   ``ID``                 RO      0x4D450100             identification
+0x000   ``ID``                 RO      0x4D450101             identification
 0x004   ``CONTROL``            RW      0x00000001   axil_clk  bit 0 enable estimation
 0x008   ``PEAK_THRESHOLD``     RW      0x00000800   axil_clk  bits 15:0 peak threshold, signed
 0x00C   ``STATUS``             RO      see below    both      state of the instance
@@ -272,7 +272,8 @@ offset  name                   access  reset value  reset by  content
 0x01C   ``FAILED_TILE_COUNT``  RO      0x00000000   clk       bits 15:0 failed tiles
 0x020   ``WAIT_COUNT``         RO      0x00000000   clk       bits 15:0 frames that waited on hold-off
 0x024   ``FRAME_SYNC_COUNT``   RO      0x00000000   axil_clk  bits 15:0 rising edges of ``south_frame_sync``
-0x028   ``COUNTER_CLEAR``      WO                             bit 0 clears the ``clk`` counters
+0x028   ``COUNTER_CLEAR``      WO                             bit 0 clears the ``clk`` counters,
+                                                              bit 1 clears ``FRAME_SYNC_COUNT``
 ======  =====================  ======  ===========  ========  ==============================================
 
 =====  =====================  ==========  =========================================================
@@ -290,6 +291,12 @@ bit    ``STATUS`` field       reset by    meaning
 All ``clk`` fields of ``STATUS`` reset to 0. With backpressure on the vector
 stream, busy falls before hold-off ends.
 
+``ID`` holds 0x4D45 ("ME" in ASCII) in bits 31:16, the register map version in
+bits 15:8 and the netlist revision in bits 7:0. Revision 0x00 is the netlist of
+release 1.2. Revision 0x01 is the netlist made from it by functional ECO 1,
+which adds bit 1 of ``COUNTER_CLEAR``. This document describes revision 0x01,
+and the differences of revision 0x00 are listed at the end of this section.
+
 Access rules
 ~~~~~~~~~~~~
 
@@ -300,9 +307,13 @@ of ``COUNTER_CLEAR`` returns 0 with OKAY. At the unmapped offsets 0x02C to
 
 A write of ``COUNTER_CLEAR`` with ``wstrb[0]`` and bit 0 of the data both set
 clears ``FRAME_COUNT``, ``ESTIMATE_COUNT``, ``LINE_ERROR_COUNT``,
-``FAILED_TILE_COUNT`` and ``WAIT_COUNT`` once. ``FRAME_SYNC_COUNT`` is cleared
-only by a column-bus reset. Counters count up by one per event and wrap from
-0xFFFF to 0.
+``FAILED_TILE_COUNT`` and ``WAIT_COUNT`` once. With ``wstrb[0]`` and bit 1 both
+set, it clears ``FRAME_SYNC_COUNT`` once, at the edge at which the write takes
+effect. Both bits can be set in one write, and each bit leaves the counters of
+the other alone. A column-bus reset also clears ``FRAME_SYNC_COUNT``, and a
+``clk`` reset never does. Counters count up by one per event and wrap from
+0xFFFF to 0. Software that compares ``FRAME_SYNC_COUNT`` with ``FRAME_COUNT``
+can clear both with one write of 0x3 while no frame is in progress.
 
 Timing of register contents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,6 +341,19 @@ frame's last beat applies to the estimation that the frame starts, and decides
 whether it starts. A write whose AW transfer comes more than 8 ``clk`` cycles
 after that beat applies only to later estimations. For a write in between the
 order is free.
+
+Revision 0x00
+~~~~~~~~~~~~~
+
+Release 1.2 (netlist revision 0x00) differs only as follows.
+
+=========================  ==================================================================
+item                       revision 0x00
+=========================  ==================================================================
+``ID``                     reads 0x4D450100
+``COUNTER_CLEAR`` bit 1    ignored, so ``FRAME_SYNC_COUNT`` is cleared only by a column-bus
+                           reset
+=========================  ==================================================================
 
 
 Requests that meet
@@ -359,6 +383,17 @@ fixed or the order is free, as below.
      - A read whose AR transfer follows the clear's B transfer by more than 8
        ``clk`` cycles counts only events after the clear. For a read closer to
        the clear the order is free.
+   * - a rising edge of ``south_frame_sync`` counted at the edge at which a
+       clear of ``FRAME_SYNC_COUNT`` takes effect
+     - The rising edge counts, and ``FRAME_SYNC_COUNT`` reads 1.
+   * - a clear of ``FRAME_SYNC_COUNT`` and a read of it
+     - A read whose AR transfer follows the clear's B transfer counts only
+       rising edges counted after the clear. For a read whose AR transfer comes
+       earlier the order is free.
+   * - bits 0 and 1 of ``COUNTER_CLEAR`` in one write
+     - Both clears act once. ``FRAME_SYNC_COUNT`` is cleared at the edge at
+       which the write takes effect, and the ``clk`` counters as for bit 0
+       alone.
    * - a counter at 0xFFFF and an event
      - The counter wraps to 0.
    * - a settings write and the end of a frame
@@ -392,9 +427,14 @@ fixed or the order is free, as below.
    * - a read of a ``clk`` register that overlaps a ``clk`` reset
      - The order is free. The read returns the value before the reset or the
        reset value, with OKAY.
-   * - a ``COUNTER_CLEAR`` pending at a reset of either domain, or written
-       during a ``clk`` reset
+   * - a clear of the ``clk`` counters (bit 0) pending at a reset of either
+       domain, or written during a ``clk`` reset
      - It has no effect after the reset ends.
+   * - a clear of ``FRAME_SYNC_COUNT`` (bit 1) and a column-bus reset
+     - No write is accepted from A3 to B3, and ``FRAME_SYNC_COUNT`` is 0 from
+       A3 whether or not a write accepted before took effect.
+   * - a clear of ``FRAME_SYNC_COUNT`` (bit 1) written during a ``clk`` reset
+     - It clears ``FRAME_SYNC_COUNT`` as at any other time.
    * - a column-bus reset alone and the ``clk`` counters
      - The counters are not cleared.
    * - ``south_frame_sync`` already high when a column-bus reset ends
@@ -439,7 +479,8 @@ reference                          Lost. The first good frame after the reset st
                                    withdrawn, and the rest of the estimation is never sent. No ``vec_tlast`` comes for it.
 ``STATUS`` bits 3:0                0 from A3.
 ``clk`` counters                   0 from A3.
-``COUNTER_CLEAR``                  A write during the reset is answered OKAY and has no effect.
+``COUNTER_CLEAR``                  A write during the reset is answered OKAY. Bit 0 has no
+                                   effect, and bit 1 clears ``FRAME_SYNC_COUNT`` as usual.
 column bus, ``CONTROL``,           Unaffected. Reads and writes go on as usual.
 ``PEAK_THRESHOLD``,
 ``FRAME_SYNC_COUNT``,
