@@ -191,6 +191,37 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
 
 eco1-synth: $(ECO_BUILD)/synth.v
 
+# The ECO stage starts each session from release 1.2's ECO database. A session
+# whose router stops on a pin without an access point (DRT-1231) lists that
+# pin's net and exits with status 3, and the next one destroys its wires too.
+$(ECO_STAMPS)/eco: $(BUILD)/eco.odb $(ECO_BUILD)/synth.v flow/eco1.tcl flow/reports.tcl flow/settings/route.tcl \
+    flow/settings/cts.tcl constraints/func.sdc $(COMMON) FORCE
+	$(call stamp,THREADS=$(THREADS))
+
+$(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco
+	@mkdir -p $(ECO_BUILD)/reports
+	rm -f $(ECO_BUILD)/reports/eco_reroute_nets.txt $(ECO_LOGS)/eco_stopped_*.log; \
+	status=3; \
+	for session in $$(seq $(ECO_SESSIONS)); do \
+	  status=0; \
+	  BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/eco ECO_REROUTE_NETS=$(ECO_BUILD)/reports/eco_reroute_nets.txt \
+	    $(OPENROAD) flow/eco1.tcl > $(ECO_LOGS)/eco.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 3 ]; then break; fi; \
+	  grep "^eco1: router stopped" $(ECO_LOGS)/eco.log; \
+	  mv $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_stopped_$$session.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "eco1: failed, status $$status"; exit 1; fi
+	grep "^eco1: [0-9]" $(ECO_LOGS)/eco.log
+
+eco1: $(ECO_BUILD)/eco.gds
+
+eco1-views: $(ECO_BUILD)/eco.gds
+	$(call views,$(ECO_BUILD))
+
+eco1-committed-views: eco1-views
+	mkdir -p views/eco1
+	for file in $(VIEW_FILES); do cp $(ECO_BUILD)/views/$$file views/eco1/ || exit 1; done
+
 # the routed layout's picture for the README
 picture: $(BUILD)/eco.gds
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160
@@ -228,23 +259,43 @@ count:
 
 # The sign-off command, then the project's own checks of the targets that it
 # does not measure. Every check runs, and the target fails if any of them did.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(BUILD)/eco.gds views
-	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	python3 scripts/slvt_share.py $(BUILD)/eco.odb || status=1; \
-	python3 scripts/pin_match.py lef $(BUILD)/views/$(DESIGN).lef || status=1; \
-	$(PYTHON_EXE) scripts/pin_match.py gds $(BUILD)/eco.gds --layer-map $(BUILD)/klayout.lyt || status=1; \
-	scripts/clock_tree.tcl $(BUILD)/eco.odb slow constraints/func.sdc $(SIGNOFF_OUT)/parasitics/SS.spef || status=1; \
-	scripts/clock_tree.tcl $(BUILD)/eco.odb fast constraints/func.sdc $(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
-	python3 scripts/xcheck_reset.py || status=1; \
-	python3 scripts/scan_shift.py $(SIGNOFF_OUT)/layout/final.v || status=1; \
+# Arguments: configuration, build folder, sign-off output, design.json, and the
+# folder of the own checks.
+define signoff_checks
+	signoff run $(1) -j $(THREADS) || status=1; \
+	python3 scripts/slvt_share.py $(2)/eco.odb || status=1; \
+	python3 scripts/pin_match.py lef $(2)/views/$(DESIGN).lef || status=1; \
+	$(PYTHON_EXE) scripts/pin_match.py gds $(2)/eco.gds --layer-map $(2)/klayout.lyt || status=1; \
+	scripts/clock_tree.tcl $(2)/eco.odb slow constraints/func.sdc $(3)/parasitics/SS.spef || status=1; \
+	scripts/clock_tree.tcl $(2)/eco.odb fast constraints/func.sdc $(3)/parasitics/FF.spef || status=1; \
+	python3 scripts/xcheck_reset.py --design $(4) --work $(5)/xcheck_reset || status=1; \
+	python3 scripts/scan_shift.py $(3)/layout/final.v --work $(5)/scan_shift || status=1; \
 	for mode in func shift; do \
-	  scripts/abutted_timing.tcl $(SIGNOFF_OUT)/layout/final.v slow $(SIGNOFF_OUT)/parasitics/SS.spef $$mode || status=1; \
-	  scripts/abutted_timing.tcl $(SIGNOFF_OUT)/layout/final.v fast $(SIGNOFF_OUT)/parasitics/FF.spef $$mode || status=1; \
+	  scripts/abutted_timing.tcl $(3)/layout/final.v slow $(3)/parasitics/SS.spef $$mode work=$(5)/abutted || status=1; \
+	  scripts/abutted_timing.tcl $(3)/layout/final.v fast $(3)/parasitics/FF.spef $$mode work=$(5)/abutted || status=1; \
 	done; \
-	scripts/liberty_arcs.tcl $(BUILD)/views/$(DESIGN).v $(BUILD)/views/$(DESIGN).spef constraints/func.sdc \
-	  $(BUILD)/views/$(DESIGN)_SS.lib $(BUILD)/views/$(DESIGN)_TT.lib $(BUILD)/views/$(DESIGN)_FF.lib || status=1; \
+	scripts/liberty_arcs.tcl $(2)/views/$(DESIGN).v $(2)/views/$(DESIGN).spef constraints/func.sdc \
+	  $(2)/views/$(DESIGN)_SS.lib $(2)/views/$(DESIGN)_TT.lib $(2)/views/$(DESIGN)_FF.lib || status=1;
+endef
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+BASE_CHECKS := $(CONFIG),$(BUILD),$(SIGNOFF_OUT),design.json,build/checks
+ECO_CHECKS := signoff/$(DESIGN)_$(ECO).toml,$(ECO_BUILD),build/signoff/$(DESIGN)_$(ECO),$(ECO_SOURCE)/design.json,$(ECO_BUILD)/checks
+
+# release 1.2, then the ECO on its database
+signoff: $(BUILD)/eco.gds views eco1-views
+	status=0; \
+	$(call signoff_checks,$(BASE_CHECKS)) \
+	$(call signoff_checks,$(ECO_CHECKS)) \
+	exit $$status
+
+signoff-base: $(BUILD)/eco.gds views
+	status=0; \
+	$(call signoff_checks,$(BASE_CHECKS)) \
+	exit $$status
+
+signoff-eco1: eco1-views
+	status=0; \
+	$(call signoff_checks,$(ECO_CHECKS)) \
 	exit $$status
 
 clean:

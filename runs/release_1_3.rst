@@ -28,7 +28,7 @@ Reference netlist
 -----------------
 
 ``make eco1-synth`` synthesizes the patched copy with release 1.2's synthesis
-script (yosys 0.61, the same settings). The module ``control_regs`` then holds
+script (Yosys 0.69, the same settings). The module ``control_regs`` then holds
 877 cells against release 1.2's 895, 110.225 um2 against 109.394 um2, because
 ABC maps the whole module afresh. Counted over the fan-in cones of the 17
 changed registers, up to registers and ports, the gates are:
