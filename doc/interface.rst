@@ -379,7 +379,7 @@ fixed or the order is free, as below.
    * - a counter event and a ``COUNTER_CLEAR`` that acts in the same ``clk``
        cycle
      - The event counts, and the counter reads 1.
-   * - a ``COUNTER_CLEAR`` and a read of a counter
+   * - a clear of the ``clk`` counters (bit 0) and a read of one of them
      - A read whose AR transfer follows the clear's B transfer by more than 8
        ``clk`` cycles counts only events after the clear. For a read closer to
        the clear the order is free.
@@ -387,9 +387,9 @@ fixed or the order is free, as below.
        clear of ``FRAME_SYNC_COUNT`` takes effect
      - The rising edge counts, and ``FRAME_SYNC_COUNT`` reads 1.
    * - a clear of ``FRAME_SYNC_COUNT`` and a read of it
-     - A read whose AR transfer follows the clear's B transfer counts only
-       rising edges counted after the clear. For a read whose AR transfer comes
-       earlier the order is free.
+     - A read whose AR transfer comes at or after the clear's B transfer
+       counts only rising edges counted after the clear. For a read whose AR
+       transfer comes earlier the order is free.
    * - bits 0 and 1 of ``COUNTER_CLEAR`` in one write
      - Both clears act once. ``FRAME_SYNC_COUNT`` is cleared at the edge at
        which the write takes effect, and the ``clk`` counters as for bit 0

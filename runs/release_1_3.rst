@@ -110,9 +110,9 @@ The stage then:
    make streams the GDS and writes the views as for release 1.2.
 
 The nets whose pins change are the 11 new ones, the two mask nets, the two old
-D nets, and the 22 source nets (``local_write``, 8 write and 8 read address
+D nets, and the 23 source nets (``local_write``, 8 write and 8 read address
 bits, ``local_write_strobe[0]``, ``local_write_data[1]``, ``local_read``,
-``axil_rst``, ``frame_sync`` and the ``frame_sync_previous`` output): 37.
+``axil_rst``, ``frame_sync`` and the ``frame_sync_previous`` output): 38.
 
 Goals
 -----
@@ -122,12 +122,13 @@ The goals of motion_estimator_eco1 were set before the ECO's first run:
 * ``cells_moved`` = 0.
 * ``cells_added`` at most 14, twice the gates that the change adds in the
   resynthesized ``control_regs``.
-* ``nets_rerouted`` at most 128. In release 1.2's own ECO round (thirteenth
+* ``nets_rerouted`` at most 131. In release 1.2's own ECO round (thirteenth
   run), 39 nets lost their wires (18 of them new, 2 listed after DRT-1231),
   and 134 nets came out with routing that differs from the final stage's
   (116 existing and the 18 new ones), 3.44 nets per destroyed net, because the
   detailed router moves neighbouring wires to clear its violations. 3.44 times
-  the 37 nets above is 128.
+  the 38 nets above is 131. (The plan first counted 37 nets and 128; the
+  review below found the miscount before the first run.)
 * Worst setup and hold at SS, TT and FF each within 2 ps of release 1.2's
   (setup +37.7, +98.9 and +131.9 ps, hold +29.3, +14.9 and +6.6 ps).
 * Power and static IR drop within 1% of release 1.2's (95.66 mW, 0.833%), and
@@ -137,8 +138,11 @@ The goals of motion_estimator_eco1 were set before the ECO's first run:
 Timing of the new logic
 -----------------------
 
-Every new path starts and ends on ``axil_clk`` registers. In release 1.2 the D pins of ``frame_sync_count`` have 1,351 ps
-of setup slack or more at SS, and ``read_data_q[0]`` 426 ps. Hold slack there
-is 28 to 53 ps. The new gates add one stage to each old path (about 20 ps at
-SS), which raises its hold slack, and the new paths pass three or four gates,
-so neither worst slack of the macro should move.
+Every new path starts and ends on ``axil_clk`` registers. In release 1.2 the
+D pins of ``frame_sync_count`` have 1,351 ps of setup slack or more at SS, and
+``read_data_q[0]`` 426 ps. Hold slack there is 28 to 53 ps. The new gates add
+one stage to each old path, which raises its hold slack. The shortest new path
+is ``frame_sync_previous`` through the AO31 alone into ``frame_sync_count[0]``,
+with an estimated 23 ps of hold slack at FF, and setup at ``read_data_q[0]``
+falls by an estimated 38 ps at SS, so neither worst slack of the macro should
+move.

@@ -64,7 +64,7 @@ max = 14
 
 [[goal]]
 figure = "nets_rerouted"
-max = 128
+max = 131
 
 # worst slack within 2 ps of release 1.2's
 [[goal]]
