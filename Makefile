@@ -180,9 +180,11 @@ $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source
 	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
 
+$(ECO_RTL_FILES): $(ECO_SOURCE)/design.json ;
+
 eco1-source: $(ECO_SOURCE)/design.json
 
-$(ECO_STAMPS)/synth: $(ECO_SOURCE)/design.json flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
 	$(call stamp,LANES=$(LANES) $(shell yosys -V))
 
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth

@@ -8,6 +8,8 @@ and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each fault
 below was shown by a failing case, and the specification was corrected. Faults
 DR-1 to DR-12 come from the first reading and DR-13 to DR-17 from the second.
+DR-18 to DR-21 come from the review of functional ECO 1 (the specification
+change, the patch and the ECO plan), made before its script was written.
 Later changes to the architecture get the same review.
 
 .. list-table::
@@ -175,6 +177,44 @@ Later changes to the architecture get the same review.
      - serious
      - Reference times conjugate current throughout.
      - |pan|
+   * - DR-18
+     - The ECO plan counted 22 source nets for the new cells where its own
+       list holds 23 (``local_write``, 16 address bits, the strobe, the data
+       bit, ``local_read``, ``axil_rst``, ``frame_sync`` and the
+       ``frame_sync_previous`` output). With 11 new, 2 mask and 2 old D nets
+       that is 38 changed nets, so the derived ``nets_rerouted`` bound of 128
+       was 3 nets below the plan's own ratio (3.44 times 38 is 131).
+     - minor
+     - The bound is 131, set before the first ECO run, and the ECO stage lists
+       the nets that it routes again (reports/eco1_nets_changed.txt).
+     - the frozen check of motion_estimator_eco1 (``nets_rerouted``)
+   * - DR-19
+     - A write of 0x2 to ``COUNTER_CLEAR``, then a read of
+       ``FRAME_SYNC_COUNT`` 2 cycles after its B transfer: the old row on a
+       clear and a read of a counter made the order free there, and the new
+       row fixed the outcome, so a bench written from the old row would pass a
+       clear that acts after B.
+     - minor
+     - The old row covers only the ``clk`` counters and bit 0.
+     - |counters|, a read of ``FRAME_SYNC_COUNT`` right after the clear's B
+       transfer
+   * - DR-20
+     - A read of ``FRAME_SYNC_COUNT`` whose AR transfer falls on the edge of
+       the clear's B transfer had no stated outcome, since the new row named
+       only reads after B and before it.
+     - minor
+     - Reads at or after the clear's B transfer return only edges counted
+       after the clear.
+     - none at that edge: |counters| reads in the first cycle after B
+   * - DR-21
+     - The ECO plan gave three or four gates on every new path and about 20 ps
+       of lost setup. The path from ``frame_sync_previous`` through the AO31
+       into ``frame_sync_count[0]`` has one gate (about 23 ps of hold at FF,
+       28 before), and setup at ``read_data_q[0]`` falls by about 38 ps at SS.
+     - minor
+     - The record gives the corrected figures. Neither path comes near the
+       worst slack of the macro.
+     - sign-off timing of motion_estimator_eco1 at SS, TT and FF
 
 
 Bench runs
