@@ -280,24 +280,24 @@ define signoff_checks
 	  $(2)/views/$(DESIGN)_SS.lib $(2)/views/$(DESIGN)_TT.lib $(2)/views/$(DESIGN)_FF.lib || status=1;
 endef
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-BASE_CHECKS := $(CONFIG),$(BUILD),$(SIGNOFF_OUT),design.json,build/checks
-ECO_CHECKS := signoff/$(DESIGN)_$(ECO).toml,$(ECO_BUILD),build/signoff/$(DESIGN)_$(ECO),$(ECO_SOURCE)/design.json,$(ECO_BUILD)/checks
+BASE_CHECKS = $(call signoff_checks,$(CONFIG),$(BUILD),$(SIGNOFF_OUT),design.json,build/checks)
+ECO_CHECKS = $(call signoff_checks,signoff/$(DESIGN)_$(ECO).toml,$(ECO_BUILD),build/signoff/$(DESIGN)_$(ECO),$(ECO_SOURCE)/design.json,$(ECO_BUILD)/checks)
 
 # release 1.2, then the ECO on its database
 signoff: $(BUILD)/eco.gds views eco1-views
 	status=0; \
-	$(call signoff_checks,$(BASE_CHECKS)) \
-	$(call signoff_checks,$(ECO_CHECKS)) \
+	$(BASE_CHECKS) \
+	$(ECO_CHECKS) \
 	exit $$status
 
 signoff-base: $(BUILD)/eco.gds views
 	status=0; \
-	$(call signoff_checks,$(BASE_CHECKS)) \
+	$(BASE_CHECKS) \
 	exit $$status
 
 signoff-eco1: eco1-views
 	status=0; \
-	$(call signoff_checks,$(ECO_CHECKS)) \
+	$(ECO_CHECKS) \
 	exit $$status
 
 clean:

@@ -97,11 +97,11 @@ The stage then:
    LOCKED;
 2. creates the cells and nets above and rewires the 14 + 2 mask pins and the
    two D pins;
-3. places each new cell at the mean position of the pins that it joins,
-   removes the filler and decap cells under it, legalizes it with the detailed
-   placer and every base cell locked, and fills the gaps that remain with new
-   filler cells named ``ECO1_FILLER_*``, so that every other filler keeps its
-   name and place;
+3. places each new cell at the mean position of the cells that it joins,
+   lifts the filler and decap cells within 8 um, legalizes the new cells with
+   the detailed placer and every base cell locked, puts back every lifted cell
+   that no new cell overlaps with its name, master and place, and fills the
+   gaps that remain with new filler cells named ``ECO1_FILLER_*``;
 4. routes again only the nets whose pins changed (global route
    ``-start_incremental`` / ``-end_incremental``, their wires destroyed, then
    detailed route), with the release flow's handling of a pin without access
