@@ -117,6 +117,14 @@ foreach index {2 3 4 5 6 7 8 9} {
 }
 set previous_n [[$previous findITerm QN] getNet]
 
+# The frame sync is taken at the D pin of frame_sync_previous. The top-level
+# net also drives north_frame_sync, whose clock-to-output rose by 73 ps at SS
+# when the first run of this stage loaded it.
+set frame_sync [[$previous findITerm D] getNet]
+if {[llength [$frame_sync getBTerms]]} {
+  error "eco1: the D net of frame_sync_previous reaches a port"
+}
+
 # new cells
 
 set library L
@@ -173,7 +181,7 @@ foreach {index register} $counter {
 set bit0 [dict get $counter 0]
 set bit0_d [[$bit0 findITerm D] getNet]
 [$bit0 findITerm D] disconnect
-set count0 [add_cell count0 AO31x2 [list A1 $clear_live A2 [find_net frame_sync] A3 $previous_n B $bit0_d]]
+set count0 [add_cell count0 AO31x2 [list A1 $clear_live A2 $frame_sync A3 $previous_n B $bit0_d]]
 [$bit0 findITerm D] connect $count0
 
 # ID bit 0 on a read of offset 0

@@ -220,6 +220,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO's third session; sign-off DRC and LVS pass
      - 7,711.7
 
+   * - functional ECO 1: ``make eco1 THREADS=12`` at f53e851 on a copy of the thirteenth route's build (release 1.2's databases), then ``signoff run signoff/motion_estimator_eco1.toml`` and the own scripts (:doc:`release_1_3`)
+     - sign-off of motion_estimator_eco1 (SIGNOFF FAIL on frozen, whose except list named filler cells that sign-off does not count, and on record, which had no row yet); every own script passes; 11 cells added, 114 nets rerouted
+     - +37.5
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 7,713.1
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
@@ -227,4 +236,5 @@ Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
 :doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`,
 :doc:`seventh_route`, :doc:`release_1_0_breakdown`, :doc:`release_1_1`,
-:doc:`release_1_2`.
+:doc:`release_1_2`, :doc:`release_1_3`, and the targets of releases 1.0 to 1.2
+in :doc:`releases`.
