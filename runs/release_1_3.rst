@@ -475,7 +475,14 @@ middle of the die loaded it. The port kept 792 ps of slack against its budget
 failed, but the chip would see a changed arc on a column-bus output. The
 second run takes the frame sync from the D pin of ``frame_sync_previous``
 instead, a net inside ``control_regs`` that reaches no port (the script
-checks that). ``signoff run signoff/motion_estimator_eco1.toml`` on that
+checks that). Run by hand with the flow of 69b77c5 into a scratch folder,
+from the same database, it gave the same 11 cells and 38 nets, 0 router
+markers, worst slacks of +37.6 and +6.7 ps in the flow's report, and a
+``north_frame_sync`` arrival of 506.0 ps at SS against release 1.2's 500.1 ps
+(572.8 ps in the first run). Its Liberty views differ from release 1.2's
+by at most 5.8 ps on any arc (``pyr_tdata[52]`` setup at SS, where the
+router moved a neighbouring wire; ``north_frame_sync`` 5.6 ps), and they are
+the committed views/eco1 (commit after 69b77c5). ``signoff run signoff/motion_estimator_eco1.toml`` on that
 build failed on two items, and every own script passed. ``frozen`` rejected
 the ``except`` list of the 16 filler cells that gave way, because sign-off
 counts no filler cell (they have no pins), so the list was dropped.

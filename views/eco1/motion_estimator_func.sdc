@@ -67,8 +67,8 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports south_axil_reset_n]
 set_false_path -hold -from [get_ports south_axil_reset_n]
 
 # port budgets
-# the register nearest the mean arrival of clk (SS 272.3 ps, TT 215.7 ps, FF 186.6 ps)
-set clk_arrival {-clock clk -reference_pin {u_fft_engine/g_stage[1].u_stage.g_twiddle.u_multiplier.g_lane[0].imaginary_pair_q[8]$_DFF_P_/CLK}}
+# the register nearest the mean arrival of clk (SS 272.4 ps, TT 215.7 ps, FF 186.6 ps)
+set clk_arrival {-clock clk -reference_pin {u_fft_engine/g_stage[1].u_stage.g_twiddle.u_multiplier.g_lane[0].imaginary_pair_q[5]$_DFF_P_/CLK}}
 # the register nearest the mean arrival of axil_clk (SS 201.6 ps, TT 165.8 ps, FF 147.7 ps)
 set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/w_data[5]$_DFFE_PP_/CLK}}
 

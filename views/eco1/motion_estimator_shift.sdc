@@ -68,7 +68,7 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports south_axil_reset_n]
 set_false_path -hold -from [get_ports south_axil_reset_n]
 
 # port budgets
-# the register nearest the mean arrival of clk (SS 278.6 ps, TT 220.6 ps, FF 191.2 ps)
+# the register nearest the mean arrival of clk (SS 278.6 ps, TT 220.6 ps, FF 191.3 ps)
 set clk_arrival {-clock clk -reference_pin {u_pyramid_writer/write_set$_SDFFE_PP0P_/CLK}}
 # the register nearest the mean arrival of axil_clk (SS 200.7 ps, TT 165.8 ps, FF 148.0 ps)
 set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/north_wdata_q[26]$_DFFE_PP_/CLK}}
