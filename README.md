@@ -19,14 +19,17 @@ SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
 (`make picture`) from the GDS with sha256 `1995fd15ed55`, which release 1.2's
 build gives.
 
-**Status.** Release 1.2 is commit d7bae37. One `make signoff THREADS=12`
-from a clean checkout of it, with build/ empty (the thirteenth routed run),
-ended in **SIGNOFF PASS** (31 passed; not applicable: frozen, antenna,
-levels) with every own script passing, and `make` exited 0;
-`signoff run --release` on that build ended in **SIGNOFF PASS**. Open:
-nothing on signoff/pending; the RTL comparison rests 21 of 23,787 compare
-points on random simulation, not proof, and DRC runs on 118 of 588 windows
-([runs/release_1_2.rst](runs/release_1_2.rst)).
+**Status.** Release 1.2 is commit d7bae37 (SIGNOFF PASS, thirteenth routed
+run, [runs/release_1_2.rst](runs/release_1_2.rst)). Functional ECO 1, in
+which bit 1 of `COUNTER_CLEAR` clears `FRAME_SYNC_COUNT` and `ID` reads
+0x4D450101, is a script on release 1.2's ECO database
+(`make eco1`, `flow/eco1.tcl`, `eco/eco1.patch`). Its first run on release
+1.2's database signed off: `signoff run signoff/motion_estimator_eco1.toml`
+ended in **SIGNOFF PASS** with 11 cells added, none moved, 114 nets rerouted
+and every own script passing; the flow was then changed so that the ECO leaves
+the `north_frame_sync` arc alone. The release build of both configurations from
+a clean checkout has not finished yet
+([runs/release_1_3.rst](runs/release_1_3.rst)).
 
 ## Targets and results
 
