@@ -553,3 +553,22 @@ Weaknesses and what was not checked
 * The bench's north neighbour takes its first reset to be the first low of
   ``north_axil_reset_n`` that lasts at least four edges, so it rests on the
   specification's four-cycle minimum reset (runs/release_1_2.rst).
+
+Fourteenth routed run: the release build
+----------------------------------------
+
+One ``make signoff THREADS=12`` from a clean clone of 69b77c5, with build/
+empty, started at 07:01 UTC. At 08:28, while release 1.2's views were being
+written, the clone was fast-forwarded to 7dd87a9. The commits in between
+change only the README, this record and views/eco1 (the ECO views of the
+second run), which no stage reads and the ECO's ``rebuilt`` check compares, so
+the run is one of 7dd87a9 as well.
+
+Release 1.2's databases came out with their digests: ECO database
+97fc5f09d29c, GDS 1995fd15ed55, netlist 737d678fd5cf, the flow's SPEF
+40a5aea49d9d (the route and clock-tree databases also equal the thirteenth
+run's). Its sign-off ended in SIGNOFF PASS (31 passed; not applicable: frozen,
+antenna, levels) with every own script passing and the thirteenth run's
+figures. The ECO stage needed one session, and its database equals the one of
+the second ECO run (4c3fcc347a2a), so its views equal the committed
+views/eco1.
