@@ -229,6 +229,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers; sign-off DRC and LVS pass
      - 7,713.1
 
+   * - fourteenth route: one ``make signoff THREADS=12`` from a clean clone of 69b77c5, fast-forwarded to 7dd87a9 before sign-off (:doc:`release_1_3`); release 1.3
+     - sign-off of both configurations, every check (SIGNOFF PASS for motion_estimator and motion_estimator_eco1, ``make`` exit 0 in 205 minutes), every own script on both databases (all pass); ``--release`` on both: SIGNOFF PASS; release 1.2's digests; ECO: 11 cells added, 0 moved, 113 nets rerouted
+     - +37.5
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers after the ECO's single session; sign-off DRC and LVS pass
+     - 7,713.1
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 

@@ -572,3 +572,41 @@ antenna, levels) with every own script passing and the thirteenth run's
 figures. The ECO stage needed one session, and its database equals the one of
 the second ECO run (4c3fcc347a2a), so its views equal the committed
 views/eco1.
+
+The ECO's sign-off ended in SIGNOFF PASS (32 passed, the record check
+included; not applicable: antenna, levels), every own script passed on both
+databases, and ``make`` exited 0 after 205 minutes (07:01 to 10:26 UTC). The
+ECO's digests are: database 4c3fcc347a2a, GDS 640a7f13ed17, netlist
+72c4cc2ff2c8, the flow's SPEF 784e45880e2d. Beside the build,
+``signoff run --release -j 6`` passed on both configurations
+(motion_estimator: SIGNOFF PASS, faults 11 of 11, 60 minutes;
+motion_estimator_eco1: SIGNOFF PASS, faults 1 of 1, 49 minutes), with
+signoff/pending empty. Release 1.3 is declared at 7dd87a9.
+
+=============================================  ===================  =====================
+figure                                         goal                 fourteenth run
+=============================================  ===================  =====================
+``cells_added``                                at most 14           11
+``cells_removed``, ``cells_resized``           none set             0, 0
+``cells_moved``                                0                    0
+``nets_rerouted``                              at most 131          113
+setup at SS, TT, FF (ps)                       37.7, 98.9, 131.9    37.5, 99.5, 132.0
+                                               within 2
+hold at SS, TT, FF (ps)                        29.3, 14.9, 6.6      29.3, 15.1, 6.7
+                                               within 2
+power (mW)                                     95.66 within 1%      95.66 (+0.001)
+static IR drop, VDD                            0.833% within 1%     0.833% (5.83 mV)
+mean clock arrival, clk and axil_clk, SS (ps)  272.7, 200.8         272.4, 201.6
+                                               within 1
+mean clock arrival, clk and axil_clk, FF (ps)  186.9, 146.9         186.6, 147.7
+                                               within 1
+clock skew, sign-off (ps)                      44.1 within 1        44.2
+=============================================  ===================  =====================
+
+``scripts/clock_tree.tcl`` gave clk 319.1/45.9 and axil_clk 237.4/36.7 ps at
+SS, clk 225.1/39.9 and axil_clk 180.3/41.3 ps at FF (insertion/skew), within
+1 ps of release 1.2's. The seam's worst hold is 118.4 ps (118.8), its
+northward setup 1,213.9 ps as in release 1.2, and the Liberty arcs agree with
+the extracted timing within 2.1, 1.9 and 1.8 ps. CI (``.ci/run`` on a clean
+clone of 69b77c5 with an empty HOME) passed 5 of 5 steps in 788 s, while this
+build routed beside it.
