@@ -19,7 +19,7 @@ module control_regs (
   input  logic        frame_sync,
 
   input  logic        frame_good,
-  input  logic        line_error,
+  input  logic [1:0]  line_error,
   input  logic        frame_waited,
   input  logic        tile_failed,
   input  logic        estimate_done,
@@ -32,7 +32,7 @@ module control_regs (
   output logic [15:0] peak_threshold
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4D45_0100;
+  localparam logic [31:0] IDENTIFICATION = 32'h4D45_0102;
   localparam logic [7:0] INDEX_ID = 8'd0;
   localparam logic [7:0] INDEX_CONTROL = 8'd1;
   localparam logic [7:0] INDEX_PEAK_THRESHOLD = 8'd2;
@@ -137,13 +137,13 @@ module control_regs (
     end else if (clear) begin
       frame_count <= {15'd0, frame_good};
       estimate_count <= {15'd0, estimate_done};
-      line_error_count <= {15'd0, line_error};
+      line_error_count <= {14'd0, line_error};
       failed_tile_count <= {15'd0, tile_failed};
       wait_count <= {15'd0, frame_waited};
     end else begin
       frame_count <= frame_count + {15'd0, frame_good};
       estimate_count <= estimate_count + {15'd0, estimate_done};
-      line_error_count <= line_error_count + {15'd0, line_error};
+      line_error_count <= line_error_count + {14'd0, line_error};
       failed_tile_count <= failed_tile_count + {15'd0, tile_failed};
       wait_count <= wait_count + {15'd0, frame_waited};
     end
@@ -161,6 +161,8 @@ module control_regs (
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       frame_sync_count <= 16'd0;
+    end else if (write & write_index == INDEX_COUNTER_CLEAR & write_strobe[0] & write_data[1]) begin
+      frame_sync_count <= {15'd0, frame_sync & ~frame_sync_previous};
     end else if (frame_sync & ~frame_sync_previous) begin
       frame_sync_count <= frame_sync_count + 16'd1;
     end

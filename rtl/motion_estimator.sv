@@ -164,7 +164,7 @@ module motion_estimator #(
   logic        enable;
   logic [15:0] peak_threshold;
   logic        frame_good;
-  logic        line_error;
+  logic [1:0]  line_error;
   logic        frame_waited;
   logic        reference_valid;
   logic        last_good_set;

@@ -21,7 +21,7 @@ module pyramid_writer (
   output logic [1:0][2:0][255:0]   bank_wdata,
 
   output logic                     frame_good,
-  output logic                     line_error,
+  output logic [1:0]               line_error,
   output logic                     frame_waited,
   output logic                     ref_valid,
   output logic                     last_good_set,
@@ -82,7 +82,7 @@ module pyramid_writer (
   logic       beat_bad;
   logic       beat_good;
   logic       frame_end;
-  logic       damage;
+  logic [1:0] damage;
 
   assign consume = in_valid & ~hold_off_q;
 
@@ -112,7 +112,8 @@ module pyramid_writer (
   assign beat_bad = in_frame & (in_last != line_end);
   assign beat_good = consume & in_frame & ~beat_bad;
   assign frame_end = beat_good & line_end & level_end & beat_level == 2'd2;
-  assign damage = consume & (in_user & frame_active | beat_bad);
+  // a first beat inside a frame ends that frame and may damage its own
+  assign damage = consume ? 2'(in_user & frame_active) + 2'(beat_bad) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,7 +296,7 @@ module pyramid_writer (
   logic waited;
   logic wait_event;
   logic frame_good_q;
-  logic line_error_q;
+  logic [1:0] line_error_q;
   logic frame_waited_q;
 
   always_ff @(posedge clk) begin
@@ -309,7 +310,7 @@ module pyramid_writer (
       hold_off_previous <= 1'b0;
       waited <= 1'b0;
       frame_good_q <= 1'b0;
-      line_error_q <= 1'b0;
+      line_error_q <= 2'd0;
       frame_waited_q <= 1'b0;
     end else begin
       hold_off_previous <= hold_off_q;

@@ -97,7 +97,7 @@ module tile_sequencer #(
         // good frame n goes into set n mod 2, so the set is the frame's parity
         parity <= current_set;
         threshold <= peak_threshold;
-      end else if (sent_last) begin
+      end else if (push && last) begin
         busy <= 1'b0;
       end
     end
