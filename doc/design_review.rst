@@ -146,8 +146,9 @@ Later changes to the architecture get the same review.
      - Both resets assert and release synchronously. The handshake flops are
        cleared one cycle ahead of the logic and released with it, and no output
        has a gate after its flop.
-     - |reset_clk| and |reset_axil| assert each reset in mid-traffic, and a
-       netlist check finds every handshake output driven by a flop.
+     - |reset_clk| and |reset_axil| assert each reset in mid-traffic, and
+       ``scripts/output_registers.py`` finds every output port of the final
+       netlist driven by a flop through buffers or inverters only.
    * - DR-14
      - The skew between the ``clk`` and ``axil_clk`` pins had no limit, so the
        paths between the two clocks had no bound at the macro's boundary.
@@ -187,7 +188,8 @@ Later changes to the architecture get the same review.
      - minor
      - The bound is 131, set before the first ECO run, and the ECO stage lists
        the nets that it routes again (reports/eco1_nets_changed.txt).
-     - the frozen check of motion_estimator_eco1 (``nets_rerouted``)
+     - the frozen check of motion_estimator_eco1 (``nets_rerouted``) in
+       release 1.3
    * - DR-19
      - A write of 0x2 to ``COUNTER_CLEAR``, then a read of
        ``FRAME_SYNC_COUNT`` 2 cycles after its B transfer: the old row on a
@@ -214,7 +216,8 @@ Later changes to the architecture get the same review.
      - minor
      - The record gives the corrected figures. Neither path comes near the
        worst slack of the macro.
-     - sign-off timing of motion_estimator_eco1 at SS, TT and FF
+     - sign-off timing of motion_estimator_eco1 at SS, TT and FF in release
+       1.3
 
 
 Bench runs

@@ -123,8 +123,9 @@ after *n*, and it is low from the cycle after *n* + 1. A beat accepted at *n* +
 1 is kept and handled when the hold-off ends, as if it had arrived at that
 time, so no beat is lost. ``pyr_tready`` stays low until the record of tile 58
 has been transferred on the vector stream, and is high again within 8 cycles of
-that transfer. A frame that offers a beat (``pyr_tvalid`` high at an edge)
-while the stream is held off is counted once in ``WAIT_COUNT``.
+that transfer. A hold-off in which a beat is offered (``pyr_tvalid`` high at
+an edge at which ``pyr_tready`` is low) is counted once in ``WAIT_COUNT``,
+whether or not the beat belongs to a frame.
 
 A good frame that starts no estimation (the first good frame after a reset, or
 ``CONTROL.enable`` at 0) causes no hold-off.
@@ -226,7 +227,11 @@ output                     rule
 =========================  ==================================================================
 
 AW and W may arrive in either order or together. A write is executed once the
-slice holds both. The response latency is not fixed. Responses are OKAY
+slice holds both. A local write is answered (``bvalid`` high) by the third edge
+after the later of its AW and W transfers, and a local read (``rvalid`` high) by
+the fourth edge after its AR transfer. A forwarded request is presented north
+by the second edge after those transfers, and its response south by the second
+edge after the north B or R transfer. Responses are OKAY
 (``2'b00``) or SLVERR (``2'b10``) from a local register, and whatever the north
 returns for a forwarded request.
 
@@ -259,10 +264,10 @@ Map
 Each instance has the registers below at offsets of address bits 9:0. All are
 32 bits. Bits not listed read 0, and writes to them are ignored.
 
-======  =====================  ======  ===========  ========  ==============================================
+======  =====================  ======  ===========  ========  ================================================
 offset  name                   access  reset value  reset by  content
-======  =====================  ======  ===========  ========  ==============================================
-0x000   ``ID``                 RO      0x4D450101             identification
+======  =====================  ======  ===========  ========  ================================================
+0x000   ``ID``                 RO      0x4D450102             identification
 0x004   ``CONTROL``            RW      0x00000001   axil_clk  bit 0 enable estimation
 0x008   ``PEAK_THRESHOLD``     RW      0x00000800   axil_clk  bits 15:0 peak threshold, signed
 0x00C   ``STATUS``             RO      see below    both      state of the instance
@@ -270,11 +275,11 @@ offset  name                   access  reset value  reset by  content
 0x014   ``ESTIMATE_COUNT``     RO      0x00000000   clk       bits 15:0 estimations finished
 0x018   ``LINE_ERROR_COUNT``   RO      0x00000000   clk       bits 15:0 damaged frames
 0x01C   ``FAILED_TILE_COUNT``  RO      0x00000000   clk       bits 15:0 failed tiles
-0x020   ``WAIT_COUNT``         RO      0x00000000   clk       bits 15:0 frames that waited on hold-off
+0x020   ``WAIT_COUNT``         RO      0x00000000   clk       bits 15:0 hold-offs in which a beat was offered
 0x024   ``FRAME_SYNC_COUNT``   RO      0x00000000   axil_clk  bits 15:0 rising edges of ``south_frame_sync``
 0x028   ``COUNTER_CLEAR``      WO                             bit 0 clears the ``clk`` counters,
                                                               bit 1 clears ``FRAME_SYNC_COUNT``
-======  =====================  ======  ===========  ========  ==============================================
+======  =====================  ======  ===========  ========  ================================================
 
 =====  =====================  ==========  =========================================================
 bit    ``STATUS`` field       reset by    meaning
@@ -292,10 +297,9 @@ All ``clk`` fields of ``STATUS`` reset to 0. With backpressure on the vector
 stream, busy falls before hold-off ends.
 
 ``ID`` holds 0x4D45 ("ME" in ASCII) in bits 31:16, the register map version in
-bits 15:8 and the netlist revision in bits 7:0. Revision 0x00 is the netlist of
-release 1.2. Revision 0x01 is the netlist made from it by functional ECO 1,
-which adds bit 1 of ``COUNTER_CLEAR``. This document describes revision 0x01,
-and the differences of revision 0x00 are listed at the end of this section.
+bits 15:8 and the netlist revision in bits 7:0. This document describes
+revision 0x02, the netlist of release 1.4. The differences of earlier revisions
+are listed at the end of this section.
 
 Access rules
 ~~~~~~~~~~~~
@@ -319,8 +323,9 @@ Timing of register contents
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write takes effect at one edge between the later of its AW and W transfers
-and its B transfer. A read returns the register's value at one edge between
-its AR transfer and its R transfer. Which edge is not specified.
+and its B transfer. Which edge is not specified. A read returns the value that
+the register holds in one cycle between its AR and R transfers. Which cycle is
+not specified.
 
 The ``clk`` fields and counters follow their events within 8 ``clk`` cycles.
 
@@ -329,9 +334,12 @@ counter                  event
 =======================  =====================================================================
 ``FRAME_COUNT``          transfer of the last beat of a good frame
 ``ESTIMATE_COUNT``       transfer of the record of tile 58
-``LINE_ERROR_COUNT``     the transfer that damages a frame (see the errors above)
+``LINE_ERROR_COUNT``     each frame that a transfer damages (a first beat with both
+                         ``pyr_tuser`` and ``pyr_tlast`` inside a frame, or after a frame
+                         that stopped early, damages two)
 ``FAILED_TILE_COUNT``    a failed tile, counted no later than the transfer of its record
-``WAIT_COUNT``           the first edge of a hold-off at which ``pyr_tvalid`` is high
+``WAIT_COUNT``           the first edge of a hold-off at which ``pyr_tvalid`` is high and
+                         ``pyr_tready`` is low
 ``FRAME_SYNC_COUNT``     a rising edge of ``south_frame_sync``
 =======================  =====================================================================
 
@@ -342,18 +350,32 @@ whether it starts. A write whose AW transfer comes more than 8 ``clk`` cycles
 after that beat applies only to later estimations. For a write in between the
 order is free.
 
-Revision 0x00
-~~~~~~~~~~~~~
+Earlier revisions
+~~~~~~~~~~~~~~~~~
 
-Release 1.2 (netlist revision 0x00) differs only as follows.
+Revision 0x00 is the netlist of release 1.2, and revision 0x01 that of release
+1.3, made from it by functional ECO 1. They differ from revision 0x02 only as
+follows.
 
-=========================  ==================================================================
-item                       revision 0x00
-=========================  ==================================================================
-``ID``                     reads 0x4D450100
-``COUNTER_CLEAR`` bit 1    ignored, so ``FRAME_SYNC_COUNT`` is cleared only by a column-bus
-                           reset
-=========================  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - item
+     - revision 0x00
+     - revision 0x01
+   * - ``ID``
+     - reads 0x4D450100
+     - reads 0x4D450101
+   * - ``COUNTER_CLEAR`` bit 1
+     - ignored, so ``FRAME_SYNC_COUNT`` is cleared only by a column-bus reset
+     - as in revision 0x02
+   * - ``LINE_ERROR_COUNT``
+     - counts one for a transfer that damages two frames
+     - as in revision 0x00
+   * - ``STATUS`` busy
+     - falls after the transfer of the record of tile 58
+     - as in revision 0x00
 
 
 Requests that meet
@@ -378,7 +400,7 @@ fixed or the order is free, as below.
        and the later value remains.
    * - a counter event and a ``COUNTER_CLEAR`` that acts in the same ``clk``
        cycle
-     - The event counts, and the counter reads 1.
+     - The events of that cycle count.
    * - a clear of the ``clk`` counters (bit 0) and a read of one of them
      - A read whose AR transfer follows the clear's B transfer by more than 8
        ``clk`` cycles counts only events after the clear. For a read closer to
@@ -511,9 +533,10 @@ port or register                   outcome
 instance number                    Unaffected. The registered ``south_strap``.
 ``CONTROL``, ``PEAK_THRESHOLD``    Reset values from A3.
 ``FRAME_SYNC_COUNT``               0 from A3.
-pyramid stream, vector stream      Unaffected. A running estimation keeps its shadowed settings,
-                                   and an estimation that starts during the reset takes the reset
-                                   values (enable 1, threshold 2048).
+pyramid stream, vector stream      Unaffected. A running estimation keeps its shadowed settings.
+                                   For the settings of an estimation, the reset acts as a write
+                                   whose AW and B transfers are at A3, with the reset values
+                                   enable 1 and threshold 2048.
 ``clk`` counters, ``STATUS``       Unaffected, and not cleared.
 bits 3:0
 =================================  ==================================================================

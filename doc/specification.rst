@@ -54,8 +54,9 @@ settings (``CONTROL.enable`` and ``PEAK_THRESHOLD``) are copied from the
 during an estimation therefore applies to the next one.
 
 The next frame would overwrite the reference, so the stream is held off.
-``pyr_tready`` is low from the end of the frame until the estimation's last
-record (tile 58) has been transferred on the east port. A frame that is offered
+The stream is held off from the end of the frame until the estimation's last
+record (tile 58) has been transferred on the east port, at the edges that the
+interface specification gives. A frame that is offered
 during hold-off waits and is counted in ``WAIT_COUNT``. Because the hold-off
 lasts until the last transfer, backpressure on the east port extends it, and no
 frame can start while the sequencer is busy.
@@ -654,8 +655,10 @@ non-scan flops in a row with no asynchronous clear, so both assertion and
 release are synchronous. The synchronizer has two active-high outputs:
 ``rst_port`` from stage 2 and ``rst`` from stage 3, one edge later.
 
-Every other flop, except the two test-control registers, has a synchronous
-active-high reset. There is no asynchronous reset in the design, because ASAP7
+Every reset is synchronous and active high. Data registers, which are loaded
+before they are read, the strap, frame-sync and ``north_axil_reset_n``
+registers, which follow their inputs, and the two test-control registers have
+none. There is no asynchronous reset in the design, because ASAP7
 has no scan flop with an asynchronous reset and because an asynchronous
 assertion would reach the neighbours' setup windows. The handshake outputs
 (``pyr_tready``, ``vec_tvalid``, the south ready and response-valid outputs,

@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 100000                 # twice the planned 50,000
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.5              # the macro's share of the 3% per rail; the chip's grid takes the rest
 
 [routing]
 top_layer = "M7"               # M8 and M9 carry the chip grid
