@@ -20,7 +20,7 @@ export LANES
 export THREADS
 
 .PHONY: all synth floorplan place cts route final eco gds views committed-views picture pictures excerpts check early signoff \
-  signoff-base count clean eco1-source eco1-synth eco1 eco1-views eco1-committed-views signoff-eco1 FORCE
+  count clean FORCE
 
 all: gds
 
@@ -156,74 +156,6 @@ committed-views: views
 	mkdir -p views
 	for file in $(VIEW_FILES); do cp $(BUILD)/views/$$file views/ || exit 1; done
 
-# Functional ECO 1 on the release 1.2 database. The patch goes into a copy of
-# the RTL and bench, whose synthesis is the equivalence reference; rtl/ and tb/
-# stay as released, so the stages above still rebuild release 1.2.
-ECO := eco1
-ECO_BUILD := build/$(DESIGN)_$(ECO)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_STAMPS := $(ECO_BUILD)/stamps
-ECO_LOGS := $(ECO_BUILD)/logs
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-$(ECO_STAMPS)/source: eco/$(ECO).patch design.json $(RTL_FILES) $(BENCH_FILES) FORCE
-	$(call stamp,$(ECO))
-
-$(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp --parents $(RTL_FILES) $(BENCH_FILES) $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/$(ECO).patch
-	python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SOURCE) $@
-
-$(ECO_RTL_FILES): $(ECO_SOURCE)/design.json ;
-
-eco1-source: $(ECO_SOURCE)/design.json
-
-$(ECO_STAMPS)/synth: $(ECO_SOURCE)/design.json $(ECO_RTL_FILES) flow/synth.tcl flow/settings/synth.tcl $(COMMON) FORCE
-	$(call stamp,LANES=$(LANES) $(shell yosys -V))
-
-$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
-	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" yosys -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1
-	grep "Chip area for top module" $(ECO_BUILD)/synth_stat.txt
-
-eco1-synth: $(ECO_BUILD)/synth.v
-
-# The ECO stage starts each session from release 1.2's ECO database. A session
-# whose router stops on a pin without an access point (DRT-1231) lists that
-# pin's net and exits with status 3, and the next one destroys its wires too.
-$(ECO_STAMPS)/eco: $(BUILD)/eco.odb $(ECO_BUILD)/synth.v flow/eco1.tcl flow/reports.tcl flow/settings/route.tcl \
-    flow/settings/cts.tcl constraints/func.sdc $(COMMON) FORCE
-	$(call stamp,THREADS=$(THREADS))
-
-$(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/eco
-	@mkdir -p $(ECO_BUILD)/reports
-	rm -f $(ECO_BUILD)/reports/eco_reroute_nets.txt $(ECO_LOGS)/eco_stopped_*.log; \
-	status=3; \
-	for session in $$(seq $(ECO_SESSIONS)); do \
-	  status=0; \
-	  BUILD_DIR=$(ECO_BUILD) ECO_START=$(BUILD)/eco ECO_REROUTE_NETS=$(ECO_BUILD)/reports/eco_reroute_nets.txt \
-	    $(OPENROAD) flow/eco1.tcl > $(ECO_LOGS)/eco.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 3 ]; then break; fi; \
-	  grep "^eco1: router stopped" $(ECO_LOGS)/eco.log; \
-	  mv $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_stopped_$$session.log; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "eco1: failed, status $$status"; exit 1; fi
-	grep "^eco1: [0-9]" $(ECO_LOGS)/eco.log
-
-eco1: $(ECO_BUILD)/eco.gds
-
-eco1-views: $(ECO_BUILD)/eco.gds
-	$(call views,$(ECO_BUILD))
-
-eco1-committed-views: eco1-views
-	mkdir -p views/eco1
-	for file in $(VIEW_FILES); do cp $(ECO_BUILD)/views/$$file views/eco1/ || exit 1; done
-
 # the routed layout's picture for the README
 picture: $(BUILD)/eco.gds
 	$(PYTHON_EXE) flow/layout_picture.py $< $(PLATFORM)/KLayout/asap7.lyp doc/images/layout.png 160
@@ -280,24 +212,10 @@ define signoff_checks
 	  $(2)/views/$(DESIGN)_SS.lib $(2)/views/$(DESIGN)_TT.lib $(2)/views/$(DESIGN)_FF.lib || status=1;
 endef
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-BASE_CHECKS = $(call signoff_checks,$(CONFIG),$(BUILD),$(SIGNOFF_OUT),design.json,build/checks)
-ECO_CHECKS = $(call signoff_checks,signoff/$(DESIGN)_$(ECO).toml,$(ECO_BUILD),build/signoff/$(DESIGN)_$(ECO),$(ECO_SOURCE)/design.json,$(ECO_BUILD)/checks)
 
-# release 1.2, then the ECO on its database
-signoff: $(BUILD)/eco.gds views eco1-views
+signoff: $(BUILD)/eco.gds views
 	status=0; \
-	$(BASE_CHECKS) \
-	$(ECO_CHECKS) \
-	exit $$status
-
-signoff-base: $(BUILD)/eco.gds views
-	status=0; \
-	$(BASE_CHECKS) \
-	exit $$status
-
-signoff-eco1: eco1-views
-	status=0; \
-	$(ECO_CHECKS) \
+	$(call signoff_checks,$(CONFIG),$(BUILD),$(SIGNOFF_OUT),design.json,build/checks) \
 	exit $$status
 
 clean:
