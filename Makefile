@@ -204,6 +204,7 @@ define signoff_checks
 	scripts/clock_tree.tcl $(2)/eco.odb fast constraints/func.sdc $(3)/parasitics/FF.spef || status=1; \
 	python3 scripts/xcheck_reset.py --design $(4) --work $(5)/xcheck_reset || status=1; \
 	python3 scripts/scan_shift.py $(3)/layout/final.v --work $(5)/scan_shift || status=1; \
+	python3 scripts/output_registers.py $(3)/layout/final.v || status=1; \
 	for mode in func shift; do \
 	  scripts/abutted_timing.tcl $(3)/layout/final.v slow $(3)/parasitics/SS.spef $$mode work=$(5)/abutted || status=1; \
 	  scripts/abutted_timing.tcl $(3)/layout/final.v fast $(3)/parasitics/FF.spef $$mode work=$(5)/abutted || status=1; \

@@ -40,22 +40,27 @@ def top_ports(files, top):
 
 
 def bench(top, ports, checked):
-    clk_half = CLK_PS / 2000
-    lines = ["`timescale 1ns/1ps", "module xcheck_reset_bench;"]
+    clk_half = CLK_PS / 2
+    quarter = CLK_PS / 4
+    lines = ["`timescale 1ps/10fs", "module xcheck_reset_bench;"]
     for direction, width, name in ports:
         lines.append(f"  {'logic' if direction == 'input' else 'wire'} {width} {name};")
     lines.append(f"  {top} dut (")
     lines.append(",\n".join(f"    .{name}({name})" for _, _, name in ports))
     lines.append("  );")
 
-    # clocks with aligned rising edges, from time zero
+    # both clocks from one process, so that every axil_clk rising edge is a clk rising edge
     lines += ["  initial begin",
               "    clk = 0;",
-              f"    forever #{clk_half} clk = ~clk;",
-              "  end",
-              "  initial begin",
               "    axil_clk = 0;",
-              f"    forever #{2 * clk_half} axil_clk = ~axil_clk;",
+              "    forever begin",
+              f"      #{clk_half} clk = 1;",
+              "      axil_clk = 1;",
+              f"      #{clk_half} clk = 0;",
+              f"      #{clk_half} clk = 1;",
+              "      axil_clk = 0;",
+              f"      #{clk_half} clk = 0;",
+              "    end",
               "  end"]
 
     # every other input idle and known
@@ -63,19 +68,24 @@ def bench(top, ports, checked):
     for direction, _, name in ports:
         if direction == "input" and name not in ("clk", "axil_clk"):
             lines.append(f"    {name} = '0;")
-    lines += [f"    repeat ({RESET_AXIL_CYCLES}) @(posedge axil_clk);",
-              f"    #{clk_half / 2};",
+    lines += [f"    repeat ({2 * RESET_AXIL_CYCLES}) @(posedge clk);",
+              f"    #{quarter};",
               "    reset_n = 1;",
               "    south_axil_reset_n = 1;",
               "  end"]
 
-    # samples mid-cycle, from the cycle after edge A3 of axil_clk
-    first = 2 * 3 + 1
-    last = 2 * (RESET_AXIL_CYCLES + 4 + AFTER_AXIL_CYCLES)
+    # reset sequence in clk edges, with Ak of axil_clk at clk edge a0 + 2k
+    a0 = 1
+    b0 = a0 + 2 * RESET_AXIL_CYCLES
+    first = a0 + 2 * 3
+    last = b0 + 2 * (4 + AFTER_AXIL_CYCLES) - 1
+
+    # samples a quarter clk period after each clk rising edge
     lines += ["  integer edge_count = 0;",
               "  integer samples = 0;",
-              "  always @(posedge clk) edge_count <= edge_count + 1;",
-              "  always @(negedge clk) begin",
+              "  always @(posedge clk) begin",
+              "    edge_count = edge_count + 1;",
+              f"    #{quarter};",
               f"    if (edge_count >= {first} && edge_count <= {last}) begin",
               "      samples = samples + 1;"]
     for name in checked:

@@ -100,6 +100,14 @@ release = true
 needs = ["build/motion_estimator/eco.v"]
 
 [[fault]]
+name = "gate_after_output_flop"
+build = "python3 tests/faults/gate_after_output_flop.py build/motion_estimator/eco.v south_axil_awready south_axil_reset_n"
+command = "python3 scripts/output_registers.py build/motion_estimator/eco.v"
+says = "output_registers: FAIL, 152 of 153 output bits from a flop"
+release = true
+needs = ["build/motion_estimator/eco.v"]
+
+[[fault]]
 name = "resistive_frame_sync_seam"
 build = "python3 tests/faults/spef_resistance.py build/motion_estimator/eco.spef north_frame_sync 1000000"
 command = "scripts/abutted_timing.tcl build/motion_estimator/eco.v slow build/motion_estimator/eco.spef func"
