@@ -67,10 +67,10 @@ set_max_delay 1818 -ignore_clock_latency -from [get_ports south_axil_reset_n]
 set_false_path -hold -from [get_ports south_axil_reset_n]
 
 # port budgets
-# the register nearest the mean arrival of clk (SS 272.7 ps, TT 216.0 ps, FF 186.9 ps)
-set clk_arrival {-clock clk -reference_pin {u_fft_engine/g_stage[1].u_stage.g_twiddle.u_multiplier.g_lane[0].real_pair_q[43]$_DFF_P_/CLK}}
-# the register nearest the mean arrival of axil_clk (SS 200.8 ps, TT 165.1 ps, FF 146.9 ps)
-set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/w_data[4]$_DFFE_PP_/CLK}}
+# the register nearest the mean arrival of clk (SS 282.4 ps, TT 223.5 ps, FF 193.5 ps)
+set clk_arrival {-clock clk -reference_pin {u_pyramid_writer/g_slot[1].slot_data[62]$_DFF_P_/CLK}}
+# the register nearest the mean arrival of axil_clk (SS 196.8 ps, TT 163.0 ps, FF 146.3 ps)
+set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/north_wdata_q[22]$_DFFE_PP_/CLK}}
 
 # pyramid stream, west
 set_input_delay {*}$clk_arrival -max 320 $stream_inputs

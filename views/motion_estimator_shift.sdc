@@ -68,10 +68,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports south_axil_reset_n]
 set_false_path -hold -from [get_ports south_axil_reset_n]
 
 # port budgets
-# the register nearest the mean arrival of clk (SS 278.9 ps, TT 220.9 ps, FF 191.5 ps)
-set clk_arrival {-clock clk -reference_pin {u_pyramid_writer/frame_waited_q$_SDFF_PP0_/CLK}}
-# the register nearest the mean arrival of axil_clk (SS 199.9 ps, TT 165.0 ps, FF 147.2 ps)
-set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/north_wdata_q[26]$_DFFE_PP_/CLK}}
+# the register nearest the mean arrival of clk (SS 289.5 ps, TT 230.0 ps, FF 200.5 ps)
+set clk_arrival {-clock clk -reference_pin {u_tile_fetch/u_hann_window/flags_q[10]$_SDFF_PP0_/CLK}}
+# the register nearest the mean arrival of axil_clk (SS 196.3 ps, TT 163.1 ps, FF 146.6 ps)
+set axil_arrival {-clock axil_clk -reference_pin {u_column_slice/south_rdata_q[4]$_DFFE_PP_/CLK}}
 
 # pyramid stream, west
 set_input_delay {*}$clk_arrival -max 640 $stream_inputs
