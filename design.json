@@ -74,8 +74,8 @@
       "+test=pan",
       "+test=straddle",
       "+test=flat",
-      "+test=faint",
-      "+test=threshold_edge",
+      "+test=faint,busy_stall",
+      "+test=double_damage,threshold_edge",
       "+test=malformed",
       "+test=backpressure",
       "+test=reset_clk",

@@ -91,6 +91,18 @@ name = "north_request_without_south"
 patch = "tests/faults/north_request_without_south.patch"
 fails = "bench:run/test=reset_clk"
 
+# netlist revision 0x01 counted one damaged frame for a beat that damages two
+[[fault]]
+name = "single_count_per_beat"
+patch = "tests/faults/single_count_per_beat.patch"
+fails = "bench:run/test=double_damage,threshold_edge"
+
+# netlist revision 0x01 kept busy until the last record's transfer
+[[fault]]
+name = "busy_until_transfer"
+patch = "tests/faults/busy_until_transfer.patch"
+fails = "bench:run/test=faint,busy_stall"
+
 [[fault]]
 name = "scan_enable_tied_low"
 build = "python3 tests/faults/tie_scan_enable.py build/motion_estimator/eco.v"

@@ -16,6 +16,9 @@ module motion_estimator_tb;
   localparam int FOLLOW_CYCLES = 8;
   localparam int HELD_RECORDS = 5;
   localparam int HOLD_CYCLES = 60000;
+  localparam int LONG_STALL = 65000;
+  localparam int SHORT_STALL = 4000;
+  localparam int STATUS_SPACING = 250;
 
   localparam logic [9:0] ID_OFFSET = 10'h000;
   localparam logic [9:0] CONTROL_OFFSET = 10'h004;
@@ -178,6 +181,7 @@ module motion_estimator_tb;
 
   // run state
   string test_name = "";
+  string run_tests = "";
   int errors = 0;
   logic checking = 0;
   longint cycle = 0;
@@ -253,6 +257,7 @@ module motion_estimator_tb;
   logic vec_pending = 0;
   logic [31:0] vec_pending_data = 0;
   logic vec_pending_last = 0;
+  longint busy_low_from = 64'h7FFFFFFFFFFFFFFF;
 
   // axil tracking
   int axil_cycle_count = 0;
@@ -368,7 +373,7 @@ module motion_estimator_tb;
     if (total == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d failed checks", test_name, total);
+      $display("BENCH FAIL %s: %0d failed checks", run_tests, total);
     $finish;
   endtask
 
@@ -1289,6 +1294,226 @@ module motion_estimator_tb;
     check_registers();
   endtask
 
+  task automatic check_line_errors(input int count, input string what);
+    clk_cycles(FOLLOW_CYCLES + 1);
+    read_check(local_address(LINE_ERROR_COUNT_OFFSET), count, 32'hFFFFFFFF, OKAY, {"LINE_ERROR_COUNT after ", what});
+    read_check(local_address(FRAME_COUNT_OFFSET), 32'h0, 32'hFFFFFFFF, OKAY, {"FRAME_COUNT after ", what});
+    read_check(local_address(STATUS_OFFSET), 32'h0, 32'hF, OKAY, {"STATUS after ", what});
+  endtask
+
+  // one beat that damages two frames
+  task automatic test_double_damage();
+    int lengths [5];
+    int count;
+    int events_before;
+    int counted;
+    longint event_cycle;
+    longint write_cycle;
+    longint response_cycle;
+    logic [31:0] value;
+    logic [1:0] response;
+    load_case("pan");
+    if (case_good_first[0] != 0)
+      fail("bench: the pan case does not start with a good frame");
+    lengths = '{5, 1, 16, 1000, FRAME_BEATS - 1};
+    count = 0;
+
+    // frames cut short at once by a first beat with tuser and tlast
+    foreach (lengths[i]) begin
+      stream_beats(0, lengths[i]);
+      send_beat(1'b1, 1'b1);
+      count += 2;
+      check_line_errors(count, $sformatf("a first beat with tuser and tlast after beat %0d of a frame", lengths[i] - 1));
+    end
+
+    // a frame stopped after 150 lines, then a gap
+    stream_beats(0, 2048 + 22 * 8);
+    clk_cycles(300);
+    send_beat(1'b1, 1'b1);
+    count += 2;
+    check_line_errors(count, "a frame stopped after 150 lines and a first beat with tuser and tlast");
+
+    // the damaged frame is counted once, whatever follows it
+    stream_beats(0, 300);
+    send_beat(1'b1, 1'b1);
+    stream_beats(1, 40);
+    count += 2;
+    check_line_errors(count, "a first beat with tuser and tlast and 40 beats without tuser");
+    send_beat(1'b1, 1'b1);
+    count += 1;
+    check_line_errors(count, "a second first beat with tuser and tlast");
+    if (line_error_model != count)
+      fail($sformatf("bench: the frame model counts %0d damaged frames, expected %0d", line_error_model, count));
+    check_registers();
+
+    // such a beat swept across a clear counts both frames or neither
+    counted = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      send_beat(1'b1, 1'b0);
+      clk_cycles(FOLLOW_CYCLES);
+      events_before = line_error_events;
+      fork
+        axil_write(local_address(COUNTER_CLEAR_OFFSET), 32'h1, 4'hF, response);
+        begin
+          clk_cycles(offset);
+          send_beat(1'b1, 1'b1);
+        end
+      join
+      clk_cycles(40);
+      read_value(local_address(LINE_ERROR_COUNT_OFFSET), value);
+      event_cycle = line_error_cycles[events_before % LOG_DEPTH];
+      write_cycle = 2 * south_w_edge - 1;
+      response_cycle = 2 * south_b_edge - 1;
+      if (line_error_events != events_before + 2)
+        fail("bench: the sweep beat did not damage two frames");
+      if (value != 0 && value != 2)
+        fail($sformatf("LINE_ERROR_COUNT %0d after a clear and a beat %0d cycles from its W transfer that damages two frames", value,
+                       event_cycle - write_cycle));
+      if (event_cycle < write_cycle && value != 0)
+        fail($sformatf("a beat %0d cycles before the clear's W transfer counted", write_cycle - event_cycle));
+      if (event_cycle >= response_cycle && value != 2)
+        fail($sformatf("a beat %0d cycles after the clear's B transfer counted %0d", event_cycle - response_cycle, value));
+      if (value == 2)
+        counted++;
+      abandon_counts();
+      line_error_model = int'(value);
+    end
+    if (counted == 0 || counted == 40)
+      fail($sformatf("bench: %0d of 40 beats swept across a clear counted", counted));
+    check_registers();
+  endtask
+
+  // vec_tready low from the record of one tile on
+  task automatic stall_vectors(input int estimation, input int tile, input int length);
+    int start;
+    int burst;
+    busy_low_from = 64'h7FFFFFFFFFFFFFFF;
+    wait (estimations_started == estimation);
+    @(negedge clk);
+    while (!(vec_tvalid && int'(vec_tdata[29:24]) == tile))
+      @(negedge clk);
+    vec_tready = 0;
+
+    // each later record comes at most one tile time after the one before
+    busy_low_from = cycle + (TILES - 1 - tile) * TILE_LIMIT + FOLLOW_CYCLES;
+    clk_cycles(length);
+    start = records_seen;
+    vec_tready = 1;
+    burst = 0;
+    @(negedge clk);
+    while (records_seen == start + burst + 1) begin
+      burst++;
+      @(negedge clk);
+    end
+    if (burst != TILES - tile)
+      fail($sformatf("%0d records came back to back after a stall from tile %0d, expected %0d", burst, tile, TILES - tile));
+  endtask
+
+  // STATUS through one estimation, against the records seen so far
+  task automatic watch_status(input int estimation);
+    longint start;
+    longint issue;
+    logic [31:0] status;
+    int busy_reads;
+    int held_reads;
+    int after_reads;
+    int early_falls;
+    int late_falls;
+    int holdoff_misses;
+    string early_text;
+    string late_text;
+    string holdoff_text;
+    busy_reads = 0;
+    held_reads = 0;
+    after_reads = 0;
+    early_falls = 0;
+    late_falls = 0;
+    holdoff_misses = 0;
+    wait (estimations_started == estimation);
+    @(negedge clk);
+    start = estimation_start_cycle;
+    while (estimations_started == estimation) begin
+      clk_cycles(STATUS_SPACING);
+      issue = cycle;
+      read_value(local_address(STATUS_OFFSET), status);
+      if (estimations_started != estimation || issue <= start + FOLLOW_CYCLES)
+        continue;
+      if (estimations_done < estimation) begin
+        if (!status[3]) begin
+          if (holdoff_misses == 0)
+            holdoff_text = $sformatf("%08h at cycle %0d with %0d records sent", status, issue, record_position);
+          holdoff_misses++;
+        end
+
+        // five records held at most, so record 58 is not produced yet
+        if (record_position < TILES - HELD_RECORDS) begin
+          busy_reads++;
+          if (!status[0]) begin
+            if (early_falls == 0)
+              early_text = $sformatf("%08h at cycle %0d with %0d records sent", status, issue, record_position);
+            early_falls++;
+          end
+        end
+        if (issue >= busy_low_from) begin
+          held_reads++;
+          if (status[0]) begin
+            if (late_falls == 0)
+              late_text = $sformatf("%08h at cycle %0d with %0d records sent", status, issue, record_position);
+            late_falls++;
+          end
+        end
+      end else if (issue > holdoff_end_cycle + FOLLOW_CYCLES) begin
+        after_reads++;
+        if (status[0] || status[3])
+          fail($sformatf("STATUS %08h after the transfer of record 58 of estimation %0d", status, estimation));
+        break;
+      end
+    end
+    $display("estimation %0d: %0d STATUS reads with busy, %0d with busy low in hold-off, %0d after", estimation, busy_reads,
+             held_reads, after_reads);
+    if (holdoff_misses > 0)
+      fail($sformatf("estimation %0d: hold-off 0 before the transfer of record 58 in %0d reads, first %s", estimation,
+                     holdoff_misses, holdoff_text));
+    if (early_falls > 0)
+      fail($sformatf("estimation %0d: busy 0 before record 58 can be produced in %0d of %0d reads, first %s", estimation,
+                     early_falls, busy_reads, early_text));
+    if (late_falls > 0)
+      fail($sformatf("estimation %0d: busy 1 while record 58 waits in %0d of %0d reads, first %s", estimation, late_falls,
+                     held_reads, late_text));
+    if (busy_reads == 0 || held_reads == 0 || after_reads == 0)
+      fail("bench: a STATUS case was not read");
+  endtask
+
+  task automatic test_busy_stall();
+    int first;
+    int records_before;
+    load_case("workload");
+    if (case_good_count != 3)
+      fail($sformatf("bench: the workload case has %0d good frames, expected 3", case_good_count));
+    write_check(local_address(CONTROL_OFFSET), 32'h1, 4'hF, OKAY);
+    write_check(local_address(THRESHOLD_OFFSET), 32'h0800, 4'hF, OKAY);
+    set_watchdog(2, 3);
+    watchdog_limit += LONG_STALL + SHORT_STALL;
+    first = estimations_started;
+    records_before = records_seen;
+
+    // the last five records held, then the last one alone
+    fork
+      stream_beats(0, beat_total);
+      begin
+        stall_vectors(first + 1, TILES - HELD_RECORDS, LONG_STALL);
+        stall_vectors(first + 2, TILES - 1, SHORT_STALL);
+      end
+      begin
+        watch_status(first + 1);
+        watch_status(first + 2);
+      end
+    join
+    if (records_seen - records_before != record_total)
+      fail($sformatf("%0d records, the case has %0d", records_seen - records_before, record_total));
+    check_registers();
+  endtask
+
   task automatic test_reset_clk();
     int accepted;
     longint released;
@@ -2053,9 +2278,33 @@ module motion_estimator_tb;
     wait_model = 0;
   endtask
 
+  // a chained test starts after a clk reset, without a reference
+  task automatic restart_clk();
+    clk_cycles(64);
+    reset_n = 0;
+    clk_cycles(12);
+    reset_n = 1;
+    clk_cycles(8);
+    record_next = 0;
+    last_progress_cycle = cycle;
+  endtask
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string list;
+    string names [$];
+    int from;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    run_tests = list;
+
+    // tests chained by commas
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
     reset_n = 0;
     south_axil_reset_n = 0;
     clk_cycles(12);
@@ -2066,21 +2315,28 @@ module motion_estimator_tb;
     neighbour_checking = 1;
     vec_tready = 1;
     last_progress_cycle = cycle;
-    case (test_name)
-      "workload": test_workload();
-      "pan": test_pan();
-      "straddle": test_straddle();
-      "flat": test_flat();
-      "malformed": test_malformed();
-      "faint": test_faint();
-      "threshold_edge": test_threshold_edge();
-      "backpressure": test_backpressure();
-      "reset_clk": test_reset_clk();
-      "reset_axil": test_reset_axil();
-      "column_bus": test_column_bus();
-      "counters": test_counters();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0)
+        restart_clk();
+      case (test_name)
+        "workload": test_workload();
+        "pan": test_pan();
+        "straddle": test_straddle();
+        "flat": test_flat();
+        "malformed": test_malformed();
+        "faint": test_faint();
+        "threshold_edge": test_threshold_edge();
+        "backpressure": test_backpressure();
+        "reset_clk": test_reset_clk();
+        "reset_axil": test_reset_axil();
+        "column_bus": test_column_bus();
+        "counters": test_counters();
+        "double_damage": test_double_damage();
+        "busy_stall": test_busy_stall();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     clk_cycles(64);
     finish_run();
   end

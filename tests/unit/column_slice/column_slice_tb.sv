@@ -4,7 +4,7 @@ module column_slice_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [31:0] IDENTIFICATION = 32'h4D45_0100;
+  localparam logic [31:0] IDENTIFICATION = 32'h4D45_0102;
 
   // clocks, rising edges aligned
 
@@ -264,7 +264,7 @@ module column_slice_tb;
       .frame_sync      (frame_sync[i]),
       .frame_good      (events[i][0]),
       .estimate_done   (events[i][1]),
-      .line_error      (events[i][2]),
+      .line_error      ({1'b0, events[i][2]}),
       .tile_failed     (events[i][3]),
       .frame_waited    (events[i][4]),
       .busy            (levels[i][0]),

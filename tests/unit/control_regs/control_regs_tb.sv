@@ -40,6 +40,7 @@ module control_regs_tb;
   logic [1:0]  instance_number = 2'd2;
   logic        frame_sync = 1'b0;
   logic [4:0]  events = '0;
+  logic [1:0]  line_errors = '0;
   logic [3:0]  levels = 4'b1010;
   logic        enable;
   logic [15:0] peak_threshold;
@@ -80,7 +81,7 @@ module control_regs_tb;
     .frame_sync      (frame_sync),
     .frame_good      (events[0]),
     .estimate_done   (events[1]),
-    .line_error      (events[2]),
+    .line_error      (line_errors),
     .tile_failed     (events[3]),
     .frame_waited    (events[4]),
     .busy            (levels[0]),
@@ -93,7 +94,8 @@ module control_regs_tb;
 
   // counter model
   // Events are driven 1 ps after a clk edge and counted at the next one.
-  // history[n] holds the model after clk edge n.
+  // history[n] holds the model after clk edge n. A line error event damages
+  // one or two frames.
 
   logic [15:0] model [5];
   logic [15:0] history [int][5];
@@ -106,13 +108,16 @@ module control_regs_tb;
   always @(posedge clk) begin
     #1;
     for (int k = 0; k < 5; k++) begin
+      logic [15:0] increment;
+      increment = k == 2 ? {14'd0, line_errors} : {15'd0, events[k]};
       if (seen_rst) model[k] = 16'd0;
-      else if (clk_edge == clear_edge || clk_edge == clear_edge_next) model[k] = {15'd0, events[k]};
-      else model[k] = model[k] + {15'd0, events[k]};
+      else if (clk_edge == clear_edge || clk_edge == clear_edge_next) model[k] = increment;
+      else model[k] = model[k] + increment;
       history[clk_edge][k] = model[k];
     end
     if (schedule.exists(clk_edge + 1)) events = schedule[clk_edge + 1];
     else for (int k = 0; k < 5; k++) events[k] = $urandom_range(99) < event_percent;
+    line_errors = events[2] ? 2'd1 + 2'($urandom_range(1)) : 2'd0;
     seen_rst = clk_rst;
   end
 
@@ -161,7 +166,7 @@ module control_regs_tb;
     for (int index = 0; index < 13; index++) begin
       read_register(index, value, error, edge_number);
       case (index)
-        0: expected = 32'h4D450100;
+        0: expected = 32'h4D450102;
         1: expected = {31'd0, model_enable};
         2: expected = {16'd0, model_threshold};
         3: expected = {26'd0, instance_number, levels};
@@ -258,6 +263,7 @@ module control_regs_tb;
       clear_edge = first + 1;
       write_register(10, 32'hFFFFFFFF, 4'hF, 1'b0, second);
       clear_edge_next = second + 1;
+      model_sync = 0;
       axil_tick(3);
       event_percent = 0;
       axil_tick(2);

@@ -43,7 +43,7 @@ module pyramid_writer_tb;
   logic [1:0][2:0][7:0]   bank_addr;
   logic [1:0][2:0][255:0] bank_wdata;
   logic        frame_good;
-  logic        line_error;
+  logic [1:0]  line_error;
   logic        frame_waited;
   logic        ref_valid;
   logic        last_good_set;
@@ -246,6 +246,7 @@ module pyramid_writer_tb;
   int   model_image [2];
   int   count_good = 0;
   int   count_error = 0;
+  int   count_double = 0;
   int   count_waited = 0;
   int   count_start = 0;
   int   expect_waited = 0;
@@ -302,7 +303,8 @@ module pyramid_writer_tb;
       holding = 1'b0;
       waited_now = 1'b0;
     end else begin
-      if (line_error) begin
+      if (line_error == 2'd2) count_double++;
+      for (int n = 0; n < line_error; n++) begin
         count_error++;
         if (outcomes.size() == 0 || outcomes[0] != DAMAGED) fail("unexpected line error");
         else void'(outcomes.pop_front());
@@ -492,6 +494,27 @@ module pyramid_writer_tb;
     good_frame();
     wait_drained();
     check_counts("early start");
+
+    $display("step: first beat with tuser and tlast after a cut frame");
+    begin
+      int errors_before;
+      errors_before = count_error;
+      damaged_frame(CUT, 5);
+      damaged_frame(USER_LAST, 0);
+      damaged_frame(CUT, FRAME_BEATS - 1);
+      damaged_frame(USER_LAST, 0);
+      damaged_frame(USER_LAST, 0);
+      damaged_frame(CUT, 1500);
+      wait_drained();
+      tick(200);
+      damaged_frame(USER_LAST, 0);
+      good_frame();
+      wait_drained();
+      check_counts("tuser and tlast after a cut frame");
+      if (count_double != 3 || count_error != errors_before + 7)
+        fail($sformatf("tuser and tlast after a cut frame: %0d beats damaged two frames, %0d line errors", count_double,
+                       count_error - errors_before));
+    end
 
     $display("step: estimation disabled");
     enable = 1'b0;
