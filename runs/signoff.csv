@@ -12,20 +12,20 @@ motion_estimator,bench_steady_tile_cycles,6269
 motion_estimator,bench_tile_cycles,6352
 motion_estimator,bench_workload_end_ns,680052
 motion_estimator,bench_workload_start_ns,26.4
-motion_estimator,cell_area_um2,7711.71
+motion_estimator,cell_area_um2,7742.52
 motion_estimator,core_area_um2,54667.3
 motion_estimator,die_area_um2,56142.7
 motion_estimator,die_aspect,3
-motion_estimator,excepted_endpoints,1522
+motion_estimator,excepted_endpoints,1524
 motion_estimator,exceptions,16
-motion_estimator,hold_slack_ns,0.006554
+motion_estimator,hold_slack_ns,0.007074
 motion_estimator,max_delays_ns,7.727
 motion_estimator,period_ns,0.909
-motion_estimator,power_mw,95.6639
-motion_estimator,setup_slack_ns,0.037726
-motion_estimator,synth_cells,52649
-motion_estimator,timed_endpoints,32462
-motion_estimator,wire_length_um,515854
+motion_estimator,power_mw,95.6552
+motion_estimator,setup_slack_ns,0.036477
+motion_estimator,synth_cells,52695
+motion_estimator,timed_endpoints,32466
+motion_estimator,wire_length_um,513167
 motion_estimator_eco1,bench_clear_latency_cycles,3
 motion_estimator_eco1,bench_cycles,748263
 motion_estimator_eco1,bench_frame_cycles,370019
