@@ -242,6 +242,10 @@ run                content
 |backpressure|     the vector stream held off while the next frame arrives
 |column_bus|       local and forwarded accesses, response order, strobes, SLVERR
 |counters|         events on both phases of ``axil_clk``, and clears against events
+|double_damage|    first beats with ``pyr_tuser`` and ``pyr_tlast`` that damage two frames,
+                   also across a clear (run with ``threshold_edge``)
+|busy_stall|       ``STATUS`` through long vector stalls: busy falls once the last record is
+                   produced, hold-off stays until its transfer (run with ``faint``)
 =================  ==========================================================================
 
 .. |workload| replace:: ``test=workload``
@@ -254,3 +258,5 @@ run                content
 .. |backpressure| replace:: ``test=backpressure``
 .. |column_bus| replace:: ``test=column_bus``
 .. |counters| replace:: ``test=counters``
+.. |double_damage| replace:: ``test=double_damage``
+.. |busy_stall| replace:: ``test=busy_stall``

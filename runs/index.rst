@@ -238,6 +238,15 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0 router markers after the ECO's single session; sign-off DRC and LVS pass
      - 7,713.1
 
+   * - fifteenth route: ``make views THREADS=12`` from a clean clone of 90bd757 with build/ empty (:doc:`release_1_4`), netlist revision 0x02; then ``signoff run`` of the logic, layout, decks, timing and project checks at 3ed415d
+     - sign-off of layout and timing (rebuilt failed on the views of revision 0x01, goals and record on figures of the bench, which was not run); every own script passes; IR drop 1.18% on VDD
+     - +36.5
+     - 0
+     - +7.1
+     - 0
+     - 0 router markers after the ECO stage's second session (DRT-1231 on one net in the first); sign-off DRC and LVS pass
+     - 7,742.5
+SIXTEENTH_ROW
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 
@@ -245,5 +254,5 @@ Records: :doc:`synthesis_lanes`, :doc:`first_route`, :doc:`second_route`,
 :doc:`clock_tree`, :doc:`third_route`, :doc:`fourth_route`, :doc:`mutants`,
 :doc:`dr8_maps`, :doc:`clean_signoff`, :doc:`fifth_route`, :doc:`sixth_route`,
 :doc:`seventh_route`, :doc:`release_1_0_breakdown`, :doc:`release_1_1`,
-:doc:`release_1_2`, :doc:`release_1_3`, and the targets of releases 1.0 to 1.2
+:doc:`release_1_2`, :doc:`release_1_3`, :doc:`release_1_4`, and the targets of releases 1.0 to 1.2
 in :doc:`releases`.

@@ -16,67 +16,53 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
-(`make picture`) from the GDS with sha256 `1995fd15ed55`, which release 1.2's
-build gives. Release 1.3 adds 11 cells, which do not show at this scale.
+(`make picture`) from the GDS of release 1.4's build.
 
-**Status.** Release 1.3 is commit 7dd87a9: release 1.2's routed macro with
-functional ECO 1, in which bit 1 of `COUNTER_CLEAR` clears `FRAME_SYNC_COUNT`
-and `ID` reads 0x4D450101 (netlist revision 0x01). One `make signoff
-THREADS=12` from a clean clone, with build/ empty (the fourteenth routed run,
-205 minutes; started at 69b77c5, whose build inputs are those of 7dd87a9),
-rebuilt release 1.2 with its digests and then the ECO, and ended in **SIGNOFF PASS**
-for both `motion_estimator` and `motion_estimator_eco1` with every own script
-passing on both databases; `signoff run --release` passed on both. Open:
-nothing on signoff/pending; the notes and weaknesses are listed in
-[runs/release_1_3.rst](runs/release_1_3.rst).
+**Status.** Release 1.4, netlist revision 0x02, is a new layout from RTL that holds functional ECO 1 (bit 1 of `COUNTER_CLEAR` clears
+`FRAME_SYNC_COUNT`), counts both frames that one beat damages in
+`LINE_ERROR_COUNT`, and lets `STATUS.busy` fall when the last record is
+produced. The layout build of the fifteenth routed run signed off in layout,
+logic, decks and timing, and every own script passed on it
+([runs/release_1_4.rst](runs/release_1_4.rst)). The release build (the
+sixteenth routed run, one `make signoff THREADS=12` from a clean clone) is
+running, and the release 1.4 column below holds the fifteenth run's figures
+until it ends.
 
 ## Targets and results
 
-Each column is one `make signoff` from a clean checkout of the release commit,
-with build/ empty: release 1.2 the thirteenth routed run
-([runs/release_1_2.rst](runs/release_1_2.rst)), release 1.3 the fourteenth
-([runs/release_1_3.rst](runs/release_1_3.rst)). "sign-off" is
-`signoff run` of `signoff/motion_estimator.toml` (release 1.2) or
-`signoff/motion_estimator_eco1.toml` (release 1.3) inside that `make signoff`.
-Earlier releases are in [runs/releases.rst](runs/releases.rst).
+Each column is one `make signoff` from a clean checkout of the release
+commit, with build/ empty: release 1.3 the fourteenth routed run
+([runs/release_1_3.rst](runs/release_1_3.rst)), release 1.4 the sixteenth
+([runs/release_1_4.rst](runs/release_1_4.rst)). "sign-off" is
+`signoff run signoff/motion_estimator.toml` inside that `make signoff`
+(`signoff/motion_estimator_eco1.toml` for release 1.3). Earlier releases are
+in [runs/releases.rst](runs/releases.rst).
 
-| target | limit | release 1.2 | release 1.3 | where |
+| target | limit | release 1.3 | release 1.4 | where |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | at least 0 | +37.7 ps | +37.5 ps | sign-off |
-| hold at SS and FF | at least 0 | +29.3 / +6.6 ps | +29.3 / +6.7 ps | sign-off |
-| clock insertion at SS | at most 350 ps | clk 319.3, axil_clk 237.2 ps | clk 319.1, axil_clk 237.4 ps | `scripts/clock_tree.tcl` |
-| clock skew at SS and FF | within 80 ps | clk 45.8 / 39.9, axil_clk 37.6 / 41.3 ps | clk 45.9 / 39.9, axil_clk 36.7 / 41.3 ps | `scripts/clock_tree.tcl` |
-| seam timing, four abutted instances | met in both modes | hold +118.8 ps | hold +118.4 ps | `scripts/abutted_timing.tcl` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 909 ps | at least 0 | +37.5 ps | +36.5 ps | sign-off |
+| hold at SS and FF | at least 0 | +29.3 / +6.7 ps | +23.7 / +7.1 ps | sign-off |
+| clock insertion at SS | at most 350 ps | clk 319.1, axil_clk 237.4 ps | clk 334.5, axil_clk 227.0 ps | `scripts/clock_tree.tcl` |
+| clock skew at SS and FF | within 80 ps | clk 45.9 / 39.9, axil_clk 36.7 / 41.3 ps | clk 48.3 / 46.0, axil_clk 32.2 / 34.7 ps | `scripts/clock_tree.tcl` |
+| seam timing, four abutted instances | met in both modes | hold +118.4 ps | hold +102.9 ps | `scripts/abutted_timing.tcl` |
 | AXI4-Lite clock, synchronous | 1,818 ps | met | met | sign-off |
-| scan shift, both clocks | 5,000 ps | setup +3,898.1 ps | setup +3,896.7 ps | sign-off |
+| scan shift, both clocks | 5,000 ps | setup +3,896.7 ps | setup +3,886.2 ps | sign-off |
 | longest tile, frame | 6,500 and 384,000 cycles | 6,352 and 370,019 | 6,352 and 370,019 | bench, test=workload |
-| child path, tile 0 to tile 1 | at most 21 cycles | 18 | 18 | bench, test=straddle |
-| cells (LANES = 1) | about 50,000 (estimate) | 52,649 synthesized, 52,940 placed | 52,631 synthesized, 52,951 placed | sign-off |
-| SLVT share | at most 35% of cells | 1.5% (779 of 52,940) | 1.5% (779 of 52,951) | `scripts/slvt_share.py` |
+| child path, tile 0 to tile 1 | at most 21 cycles | 18 | met in every run | RTL assertion in every bench run |
+| cells (LANES = 1) | about 50,000 (estimate) | 52,631 synthesized, 52,951 placed | 52,695 synthesized, 53,324 placed | sign-off |
+| SLVT share | at most 35% of cells | 1.5% (779 of 52,951) | 2.0% (1,078 of 53,324) | `scripts/slvt_share.py` |
 | utilization, outline | 52% at RTL freeze, 3:1 | 52.8% routed; 136.8 x 410.4 um | 52.8% routed; 136.8 x 410.4 um | sign-off |
-| clock slew at TT, port-register skew | 60 ps; 30 ps | 32.0 ps; 22.4 ps | 32.0 ps; 22.5 ps | sign-off |
+| clock slew at TT, port-register skew | 60 ps; 30 ps | 32.0 ps; 22.5 ps | 36.5 ps; 29.0 ps | sign-off |
 | routing layers | signals M1 to M7 | M2 to M7, supply pins on M7 | M2 to M7, supply pins on M7 | sign-off |
-| static IR drop, power | at most 3% per rail | VDD 0.83% (5.8 mV), 95.7 mW | VDD 0.83% (5.8 mV), 95.7 mW | sign-off |
+| static IR drop, power | at most 1.5% per rail (the macro's share of 3%) | VDD 0.83% (5.8 mV), 95.7 mW, judged against 3% | VDD 1.18% (8.3 mV), 95.7 mW | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass (DRC on 118 of 588 windows) | pass (DRC on 118 of 588 windows) | sign-off |
-| equivalence, gate-level simulation | proved; every run | pass (21 of 23,787 points of the RTL comparison rest on random simulation); 24 of 24 | pass against the resynthesized patched RTL (21 of 23,787 points of the RTL comparison rest on random simulation); 24 of 24 | sign-off |
+| equivalence, gate-level simulation | proved; every run | pass against the resynthesized patched RTL (21 of 23,787 points of the RTL comparison rest on random simulation); 24 of 24 | pass (21 of 23,790 points of the RTL comparison rest on random simulation) | sign-off |
 | north and south pin match | to the nanometre | 118 pairs, 0 nm, LEF and GDS | 118 pairs, 0 nm, LEF and GDS | `scripts/pin_match.py` |
-| scan shift through every chain | every chain | 8 of 8 (7 x 965 and 271 flops) | 8 of 8 (7 x 965 and 271 flops) | `scripts/scan_shift.py` |
-| control outputs known after reset | none unknown | 0 of 19 | 0 of 19 | `scripts/xcheck_reset.py` |
-| Liberty arcs against extracted timing | within 5 ps | 2.1 / 1.9 / 1.8 ps | 2.1 / 1.9 / 1.8 ps | `scripts/liberty_arcs.tcl` |
+| scan shift through every chain | every chain | 8 of 8 (7 x 965 and 271 flops) | 8 of 8 (6 x 965, 966 and 271 flops) | `scripts/scan_shift.py` |
+| every output from a flop | every output bit | not checked | 153 of 153 output bits | `scripts/output_registers.py` |
+| control outputs known after reset | none unknown | 0 of 19 (clocks not aligned) | 0 of 19 | `scripts/xcheck_reset.py` |
+| Liberty arcs against extracted timing | within 5 ps | 2.1 / 1.9 / 1.8 ps | 2.1 / 2.0 / 1.9 ps | `scripts/liberty_arcs.tcl` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6%, 97.7%; 28 of 30, 18 of 20 | 99.6%, 97.7%; 28 of 30, 18 of 20 | sign-off |
-
-The ECO's own goals, set before its first run
-([runs/release_1_3.rst](runs/release_1_3.rst)), against the frozen check and
-sign-off of release 1.3:
-
-| goal | bound | release 1.3 |
-|---|---|---|
-| cells added, moved | at most 14; 0 | 11; 0 |
-| nets rerouted | at most 131 | 113 |
-| setup, hold at SS, TT, FF | within 2 ps of release 1.2's | setup +37.5 / +99.5 / +132.0 ps, hold +29.3 / +15.1 / +6.7 ps (release 1.2: +37.7 / +98.9 / +131.9 and +29.3 / +14.9 / +6.6) |
-| power, static IR drop | within 1% of release 1.2's | 95.66 mW (+0.001), 0.833% (unchanged) |
-| clock insertion and skew | within 1 ps of release 1.2's | insertion and skew within 0.3 ps of release 1.2's, axil_clk skew at SS 0.9 ps lower (`scripts/clock_tree.tcl`) |
-| abstract LEF | equal to release 1.2's | equal |
 
 ## Using the repository
 
@@ -88,10 +74,8 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
-and, on the ECO's patched copy,
-`signoff run signoff/motion_estimator_eco1.toml --only lock,design,bench`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 13 minutes (13 min 8 s for commit 69b77c5, from a clean clone with an empty HOME, on a 15-core machine while a full build routed beside it).
+`make check`, in about 14 minutes (14 min 23 s for commit 3200670, from a clean clone with an empty HOME, on a 15-core machine while a full build routed beside it).
 
 | target | what it does |
 |---|---|
@@ -104,11 +88,7 @@ beside `make place`, then `signoff run --early` on the placed design and
 | `make pictures RUN=NAME` | the README picture, the layout by unit and the DR-8 density and congestion maps of one build; `BUILD` must name the folder as the build did |
 | `make committed-views` | `make views`, then copies the LEF, Liberty and SDC views into `views/` |
 | `make excerpts` | the worst setup and hold paths of the last `make signoff`, as reStructuredText |
-| `make eco1-source`, `eco1-synth` | the ECO's patched copy of the RTL and bench under `build/motion_estimator_eco1/source/`, and its synthesis, the ECO's equivalence reference |
-| `make eco1`, `eco1-views` | functional ECO 1 (`flow/eco1.tcl`) on release 1.2's ECO database, its GDS, and its hand-off views under `build/motion_estimator_eco1/` |
-| `make eco1-committed-views` | `make eco1-views`, then copies the ECO's LEF, Liberty and SDC views into `views/eco1/` |
-| `make signoff` | release 1.2 from a clean checkout to GDS, then the ECO on its database; the sign-off command and the project's own checks on both |
-| `make signoff-base`, `signoff-eco1` | the same for release 1.2 or for the ECO alone |
+| `make signoff` | the flow from a clean checkout to GDS and views, then the sign-off command and the project's own checks |
 
 Run one build of the full flow at a time on a 48 GB machine: detailed routing
 and the ECO stage hold about 26 GB each. `THREADS` sets the thread count of
@@ -128,15 +108,18 @@ is listed in [runs/index.rst](runs/index.rst).
 
 Each release builds from a clean checkout of its commit, with build/ empty:
 `git clone` the repository, `git checkout COMMIT`, and `make signoff THREADS=N`
-at the thread count given, since the stages' stamps hold it. From release 1.3
-on, that one `make signoff` also rebuilds release 1.2's databases with their
-digests, since the ECO starts from them. The digests are sha256, first 12 hex
-digits. Releases 1.0 and 1.1 were built on an earlier machine and not rebuilt
-on this one; release 1.2's flow gave the same digests on both (the eleventh
-and the thirteenth routed runs).
+at the thread count given, since the stages' stamps hold it. The digests are
+sha256, first 12 hex digits. Releases 1.0 to 1.3 were built on earlier
+machines and have not been rebuilt on this one. Release 1.3 was functional
+ECO 1 on release 1.2's database; its patch, script, sign-off configuration,
+fault and views (eco/eco1.patch, flow/eco1.tcl,
+signoff/motion_estimator_eco1.toml, tests/faults/eco1_release_control_regs.patch,
+views/eco1/) are no longer used by the build or CI, and run at commit 7dd87a9
+(`make signoff` there).
 
 | release | commit | build | GDS, netlist, the flow's SPEF, ECO database | what it brought |
 |---|---|---|---|---|
+| 1.4 | this commit | `THREADS=12` (the sixteenth routed run, running) | | netlist revision 0x02: functional ECO 1 in the RTL, `LINE_ERROR_COUNT` counts both frames that one beat damages, `STATUS.busy` falls when the last record is produced; a new layout from RTL ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.3 | 7dd87a9 | `THREADS=12`, 205 minutes for both (the fourteenth routed run) | `640a7f13ed17`, `72c4cc2ff2c8`, `784e45880e2d`, `4c3fcc347a2a` (build/motion_estimator_eco1) | functional ECO 1: bit 1 of `COUNTER_CLEAR` clears `FRAME_SYNC_COUNT`, `ID` 0x4D450101; 11 cells added on release 1.2's routed database, no cell moved ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.2 | d7bae37 | `THREADS=12`, 125 minutes (thirteenth routed run) | `1995fd15ed55`, `737d678fd5cf`, `40a5aea49d9d`, `97fc5f09d29c` | setup at SS recovered (scan chains start at the flop nearest their input, scan-in hold cells sized for setup); the bench's north neighbour judges column-bus traffic from its first reset; the power-up duty in the interface specification ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.1 | f7ccd44 | `THREADS=7`, 149 minutes (ninth routed run) | `cae47035774c`, `7f8415ad35bf`, `afba36d12d2b`, `13fe44a99a77` | a new clock tree and hold repair: hold buffers from 5,622 to 1,069, clock power from 12.4 to 5.2 mW ([runs/release_1_1.rst](runs/release_1_1.rst)) |
@@ -153,4 +136,4 @@ The hand-off views of a build:
 | SPEF | `build/signoff/motion_estimator/parasitics/{SS,TT,FF}.spef` (sign-off's extraction), `build/motion_estimator/views/motion_estimator.spef` (the flow's) |
 | SDC per mode | `views/motion_estimator_func.sdc`, `views/motion_estimator_shift.sdc` (committed, stand-alone) |
 
-Release 1.3's views are built the same way under `build/motion_estimator_eco1/` (`make eco1-views`), and its LEF, Liberty and SDC are committed in `views/eco1/`. Its abstract LEF equals release 1.2's, and its Liberty arcs lie within 6 ps of release 1.2's.
+The abstract LEF of release 1.4 equals that of releases 1.2 and 1.3.
