@@ -2,6 +2,7 @@ name,figure,value
 motion_estimator,bench_clear_latency_cycles,3
 motion_estimator,bench_cycles,748263
 motion_estimator,bench_frame_cycles,370019
+motion_estimator,bench_frame_sync_clear_edges,2
 motion_estimator,bench_held_records,5
 motion_estimator,bench_north_reset_cycles,4
 motion_estimator,bench_pan_deviation_sixteenths,2
