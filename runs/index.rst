@@ -246,7 +246,16 @@ rows marked sign-off come from ``signoff run`` on extracted parasitics.
      - 0
      - 0 router markers after the ECO stage's second session (DRT-1231 on one net in the first); sign-off DRC and LVS pass
      - 7,742.5
-SIXTEENTH_ROW
+
+   * - sixteenth route: one ``make signoff THREADS=12`` from a clean clone of 3ed415d, fast-forwarded to 261633c (:doc:`release_1_4`); release 1.4
+     - sign-off, every check (SIGNOFF PASS, ``make`` exit 0 in 151 minutes), every own script (all pass); databases equal to the fifteenth route's
+     - +36.5
+     - 0
+     - +7.1
+     - 0
+     - 0 router markers after the ECO stage's second session; sign-off DRC and LVS pass
+     - 7,742.5
+
 ``signoff.csv`` holds the main figures of the last recorded run and is
 written by ``signoff run --record``.
 

@@ -159,3 +159,83 @@ macro's 1.5%. VSS drops 5.4 mV (0.77%).
 
 ``signoff run --record`` of the main layout and timing figures at 3200670
 wrote runs/signoff.csv, since the record check compares with it.
+
+Sixteenth routed run: the release build
+---------------------------------------
+
+One ``make signoff THREADS=12`` from a clean clone of 3ed415d, with build/
+empty, started at 19:52 UTC beside the fifteenth run's sign-off. The clone was
+fast-forwarded to 3200670 and fb8c046 while the flow ran, and to 261633c
+during the sign-off. These commits change the bench, design.json's runs, the
+faults, the committed views and runs/signoff.csv, which the sign-off reads,
+and documents. No stage of the flow reads them, so the build is one of
+261633c.
+
+Its databases equal the fifteenth run's: route f9c636e163bb, ECO database
+32555e8cc3fd, GDS d685a8b11680, netlist f136674c43b8, the flow's SPEF
+0e230ff4b7ea (sha256, first 12 hex digits). The sign-off ended in SIGNOFF
+PASS (31 passed, the record check included; not applicable: frozen, antenna,
+levels), every own script passed with the fifteenth run's figures, and
+``make`` exited 0 after 151 minutes (19:52 to 22:23 UTC), with the fifteenth
+run's sign-off, CI and the release bars running beside it. Release 1.4 is
+declared at 261633c.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release -j 6`` on the fifteenth run's build, whose databases
+equal the release build's, passed every check but record at 3200670 (30
+passed; faults 14 of 14; gate-level simulation 24 of 24, the new runs
+included, on the synthesized and the final netlist). Record failed because
+runs/signoff.csv had no row ``bench_frame_sync_clear_edges`` for
+motion_estimator, a figure that only release 1.3's configuration had
+recorded. A bench run with ``--record`` added it (261633c), and
+``signoff run --release -j 5`` was started again at 261633c on the same build.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+========================================  ======================  ======================
+figure                                    release 1.3             release 1.4
+========================================  ======================  ======================
+setup at SS, TT, FF (ps)                  +37.5, +99.5, +132.0    +36.5, +98.9, +122.6
+hold at SS, TT, FF (ps)                   +29.3, +15.1, +6.7      +23.7, +14.2, +7.1
+clk insertion and skew at SS (ps)         319.1, 45.9             334.5, 48.3
+axil_clk insertion and skew at SS (ps)    237.4, 36.7             227.0, 32.2
+port-register skew (ps, limit 30)         22.5                    29.0
+cells synthesized, placed                 52,631, 52,951          52,695, 53,324
+SLVT share                                1.5%                    2.0%
+power (mW)                                95.66                   95.66
+static IR drop, VDD                       0.83% (limit 3%)        1.18% (limit 1.5%)
+seam hold, worst (ps)                     118.4                   102.9
+========================================  ======================  ======================
+
+Open and weaknesses
+-------------------
+
+* The new tests were run on revision 0x01's RTL in these two modules (the
+  faults), not on release 1.3's final netlist, which this machine does not
+  hold. Rebuilding it takes one ``make signoff`` at 7dd87a9 (205 minutes).
+* ``busy_stall`` cannot see when record 58 enters the queue. In the first
+  stall it checks busy only from 4 x 6,500 + 8 cycles after record 54 shows,
+  so a busy that falls too early, once record 53 has been sent, is not caught,
+  and ``STATUS`` is read about every 260 cycles.
+* The cycle in which a ``COUNTER_CLEAR`` acts is not visible at the ports, so
+  ``double_damage`` checks only that a beat across a clear reads 0 or 2.
+* The bench marks a ``WAIT_COUNT`` event for a beat offered in the cycle
+  after a frame's last beat, where ``pyr_tready`` may still be high and the
+  interface specification now counts nothing. No run offers a beat only in
+  that cycle, so this model error is not exercised.
+* ``faint`` now runs with ``busy_stall`` and prints no tile or frame figures.
+  The sweep in ``double_damage`` repeats the shape of the one in ``counters``.
+* The port-register skew is 29.0 ps against the 30 ps limit, and the clk
+  insertion at SS 334.5 ps against 350 ps, both nearer their limits than in
+  release 1.3.
+* Unchanged from earlier releases: 21 of 23,790 RTL compare points rest on
+  random cycles, DRC ran on 118 of 588 windows, the mutant survivors 92
+  (``tile_fetch``) and 100 (``corner_turn``) of the control draw have not been
+  examined, and the bench's first-reset rule rests on the four-cycle minimum
+  reset.
+* The change was not given a design review of its own. It corrects behaviour
+  against the interface specification and leaves the units, memories, clocks
+  and floorplan as they were.

@@ -16,17 +16,19 @@ chip must provide in [doc/integration.rst](doc/integration.rst).
 
 The picture shows M2 to M7 of the routed macro and the outlines of its nine
 SRAMs (136.8 um by 410.4 um, north up), drawn by `flow/layout_picture.py`
-(`make picture`) from the GDS of release 1.4's build.
+(`make picture`) from release 1.4's GDS (sha256 `d685a8b11680`).
 
-**Status.** Release 1.4, netlist revision 0x02, is a new layout from RTL that holds functional ECO 1 (bit 1 of `COUNTER_CLEAR` clears
-`FRAME_SYNC_COUNT`), counts both frames that one beat damages in
+**Status.** Release 1.4, netlist revision 0x02, is a new layout from RTL that
+holds functional ECO 1 (bit 1 of `COUNTER_CLEAR` clears `FRAME_SYNC_COUNT`), counts both frames that one beat damages in
 `LINE_ERROR_COUNT`, and lets `STATUS.busy` fall when the last record is
-produced. The layout build of the fifteenth routed run signed off in layout,
-logic, decks and timing, and every own script passed on it
-([runs/release_1_4.rst](runs/release_1_4.rst)). The release build (the
-sixteenth routed run, one `make signoff THREADS=12` from a clean clone) is
-running, and the release 1.4 column below holds the fifteenth run's figures
-until it ends.
+produced. Release 1.4 is commit 261633c. One `make signoff THREADS=12` from
+a clean clone, with build/ empty (the sixteenth routed run, 151 minutes;
+started at 3ed415d, whose build inputs are those of 261633c), ended in
+**SIGNOFF PASS** with every own script passing, and `signoff run --release`
+on databases equal to it passed every check but record, whose row of one bench
+figure was then added; its second run is listed in the record. Open: nothing on
+signoff/pending; the notes and weaknesses are listed in
+[runs/release_1_4.rst](runs/release_1_4.rst).
 
 ## Targets and results
 
@@ -56,7 +58,7 @@ in [runs/releases.rst](runs/releases.rst).
 | routing layers | signals M1 to M7 | M2 to M7, supply pins on M7 | M2 to M7, supply pins on M7 | sign-off |
 | static IR drop, power | at most 1.5% per rail (the macro's share of 3%) | VDD 0.83% (5.8 mV), 95.7 mW, judged against 3% | VDD 1.18% (8.3 mV), 95.7 mW | sign-off |
 | DRC, LVS | no class beyond a stock block's | pass (DRC on 118 of 588 windows) | pass (DRC on 118 of 588 windows) | sign-off |
-| equivalence, gate-level simulation | proved; every run | pass against the resynthesized patched RTL (21 of 23,787 points of the RTL comparison rest on random simulation); 24 of 24 | pass (21 of 23,790 points of the RTL comparison rest on random simulation) | sign-off |
+| equivalence, gate-level simulation | proved; every run | pass against the resynthesized patched RTL (21 of 23,787 points of the RTL comparison rest on random simulation); 24 of 24 | pass (21 of 23,790 points of the RTL comparison rest on random simulation); 24 of 24 | sign-off |
 | north and south pin match | to the nanometre | 118 pairs, 0 nm, LEF and GDS | 118 pairs, 0 nm, LEF and GDS | `scripts/pin_match.py` |
 | scan shift through every chain | every chain | 8 of 8 (7 x 965 and 271 flops) | 8 of 8 (6 x 965, 966 and 271 flops) | `scripts/scan_shift.py` |
 | every output from a flop | every output bit | not checked | 153 of 153 output bits | `scripts/output_registers.py` |
@@ -119,7 +121,7 @@ views/eco1/) are no longer used by the build or CI, and run at commit 7dd87a9
 
 | release | commit | build | GDS, netlist, the flow's SPEF, ECO database | what it brought |
 |---|---|---|---|---|
-| 1.4 | this commit | `THREADS=12` (the sixteenth routed run, running) | | netlist revision 0x02: functional ECO 1 in the RTL, `LINE_ERROR_COUNT` counts both frames that one beat damages, `STATUS.busy` falls when the last record is produced; a new layout from RTL ([runs/release_1_4.rst](runs/release_1_4.rst)) |
+| 1.4 | 261633c | `THREADS=12`, 151 minutes (the sixteenth routed run) | `d685a8b11680`, `f136674c43b8`, `0e230ff4b7ea`, `32555e8cc3fd` | netlist revision 0x02: functional ECO 1 in the RTL, `LINE_ERROR_COUNT` counts both frames that one beat damages, `STATUS.busy` falls when the last record is produced; a new layout from RTL ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.3 | 7dd87a9 | `THREADS=12`, 205 minutes for both (the fourteenth routed run) | `640a7f13ed17`, `72c4cc2ff2c8`, `784e45880e2d`, `4c3fcc347a2a` (build/motion_estimator_eco1) | functional ECO 1: bit 1 of `COUNTER_CLEAR` clears `FRAME_SYNC_COUNT`, `ID` 0x4D450101; 11 cells added on release 1.2's routed database, no cell moved ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.2 | d7bae37 | `THREADS=12`, 125 minutes (thirteenth routed run) | `1995fd15ed55`, `737d678fd5cf`, `40a5aea49d9d`, `97fc5f09d29c` | setup at SS recovered (scan chains start at the flop nearest their input, scan-in hold cells sized for setup); the bench's north neighbour judges column-bus traffic from its first reset; the power-up duty in the interface specification ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.1 | f7ccd44 | `THREADS=7`, 149 minutes (ninth routed run) | `cae47035774c`, `7f8415ad35bf`, `afba36d12d2b`, `13fe44a99a77` | a new clock tree and hold repair: hold buffers from 5,622 to 1,069, clock power from 12.4 to 5.2 mW ([runs/release_1_1.rst](runs/release_1_1.rst)) |
