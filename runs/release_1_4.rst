@@ -189,8 +189,14 @@ passed; faults 14 of 14; gate-level simulation 24 of 24, the new runs
 included, on the synthesized and the final netlist). Record failed because
 runs/signoff.csv had no row ``bench_frame_sync_clear_edges`` for
 motion_estimator, a figure that only release 1.3's configuration had
-recorded. A bench run with ``--record`` added it (261633c), and
-``signoff run --release -j 5`` was started again at 261633c on the same build.
+recorded. A bench run with ``--record`` added it (261633c). Run again at
+261633c on the same build, ``signoff run --release -j 5`` ended in SIGNOFF
+PASS (31 passed; faults 14 of 14; not applicable: frozen, antenna, levels) in
+80 minutes, beside CI. signoff/pending is empty.
+
+CI (``.ci/run`` from a clean clone with an empty HOME) passed 4 of 4 steps in
+863 s on 3200670, with the release build routing beside it, and in 963 s on
+e73da9b, beside the release bars.
 
 Before and after
 ~~~~~~~~~~~~~~~~

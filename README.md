@@ -25,8 +25,7 @@ produced. Release 1.4 is commit 261633c. One `make signoff THREADS=12` from
 a clean clone, with build/ empty (the sixteenth routed run, 151 minutes;
 started at 3ed415d, whose build inputs are those of 261633c), ended in
 **SIGNOFF PASS** with every own script passing, and `signoff run --release`
-on databases equal to it passed every check but record, whose row of one bench
-figure was then added; its second run is listed in the record. Open: nothing on
+on databases equal to it ended in SIGNOFF PASS at 261633c (faults 14 of 14). Open: nothing on
 signoff/pending; the notes and weaknesses are listed in
 [runs/release_1_4.rst](runs/release_1_4.rst).
 
@@ -77,7 +76,7 @@ under `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout with its Python module
 The test command is `bash .ci/run`. It runs
 `signoff run signoff/motion_estimator.toml --only lock,design,bench,coverage,mutants`
 beside `make place`, then `signoff run --early` on the placed design and
-`make check`, in about 14 minutes (14 min 23 s for commit 3200670, from a clean clone with an empty HOME, on a 15-core machine while a full build routed beside it).
+`make check`, in about 15 minutes (963 s for commit e73da9b and 863 s for 3200670, each from a clean clone with an empty HOME, on a 15-core machine that other runs shared).
 
 | target | what it does |
 |---|---|
